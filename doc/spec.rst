@@ -698,3 +698,18 @@ The partition is about 19% below its estimate with no parameter to move it: its 
 Nothing has been added to reach a size.
 Scan replacement adds a tie cell to the reset pin of every flop that has no reset (3,076 in the partition), which the counts above do not include.
 The lengths of the scan chains will be taken from the scan-inserted netlists.
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit ``ebd4c56``, whose last changes made the partition's assertions wait for its synchronous reset.
+From then on an RTL change needs a reason from a report, a review or a failing test, and the change and its reason are recorded with the change.
+
+Changes after the freeze
+------------------------
+
+* The assertions of the partition (bank collision checks, row command protocol) and of the top (aligner lanes, row sequencer) are judged only after their module has seen its reset, through a register that nothing but the assertions reads.
+  Reason: the top's gate-level sign-off runs (``gatesim``) failed in all 18 runs because, started with every register at one, the row command assertion of the partition controller fired at 4 ns, before the top's reset had reached the partition.
+  The same start reproduces the failure on the RTL at the freeze commit, and passes after the change.
+  The partition's netlist is unchanged apart from source-line attributes.
+

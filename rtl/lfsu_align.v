@@ -117,7 +117,7 @@ module lfsu_align #(
       assign lane_head[18*q +: 18] = entries[18*read_pointer +: 18];
 
       always @(posedge clk) begin
-        if (rst_n)
+        if (reset_seen && rst_n)
           assert (!(in_valid[q] && !pop && fill == FULL));
       end
     end
@@ -243,9 +243,19 @@ module lfsu_align #(
     next_row <= row_entry[row_pick];
   end
 
+  // Assertions are judged only after this module has seen its reset: a simulation
+  // that starts its registers at ones or at random values has no defined state
+  // before then. Nothing but the assertions reads this register, so synthesis
+  // removes it.
+  reg reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // the lanes run in lockstep, so their marks agree
   always @(posedge clk) begin
-    if (rst_n && pop) begin
+    if (reset_seen && rst_n && pop) begin
       assert (lane_head[17] == lane_head[35] && lane_head[35] == lane_head[53] && lane_head[53] == lane_head[71]);
       assert (lane_head[16] == lane_head[34] && lane_head[34] == lane_head[52] && lane_head[52] == lane_head[70]);
     end

@@ -141,16 +141,26 @@ module lfsu_part (
     .rd_data (rd_data_p1e1)
   );
 
+  // Assertions are judged only after this module has seen its reset: a simulation
+  // that starts its registers at ones or at random values has no defined state
+  // before then. Nothing but the assertions reads this register, so synthesis
+  // removes it.
+  reg reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // The banks have no collision handling and their model would hide one. The check waits for
   // the synchronous reset, because the enables are unknown before it.
   always @(posedge clk) begin
-    if (srst_n && wr_en_p0 && rd_en_p0e0)
+    if (reset_seen && srst_n && wr_en_p0 && rd_en_p0e0)
       assert (wr_addr != rd_addr_p0e0);
-    if (srst_n && wr_en_p0 && rd_en_p0e1)
+    if (reset_seen && srst_n && wr_en_p0 && rd_en_p0e1)
       assert (wr_addr != rd_addr_p0e1);
-    if (srst_n && wr_en_p1 && rd_en_p1e0)
+    if (reset_seen && srst_n && wr_en_p1 && rd_en_p1e0)
       assert (wr_addr != rd_addr_p1e0);
-    if (srst_n && wr_en_p1 && rd_en_p1e1)
+    if (reset_seen && srst_n && wr_en_p1 && rd_en_p1e1)
       assert (wr_addr != rd_addr_p1e1);
   end
 

@@ -287,9 +287,19 @@ module lfsu_pctl (
     end
   end
 
+  // Assertions are judged only after this module has seen its reset: a simulation
+  // that starts its registers at ones or at random values has no defined state
+  // before then. Nothing but the assertions reads this register, so synthesis
+  // removes it.
+  reg reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // row command protocol, once out of reset
   always @(posedge clk) begin
-    if (srst_n && start_q)
+    if (reset_seen && srst_n && start_q)
       assert (!queued || take);
   end
 

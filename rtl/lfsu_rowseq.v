@@ -420,9 +420,19 @@ module lfsu_rowseq (
 
   assign running = ~seq_idle | (flight_count != 3'd0) | untagged_open;
 
+  // Assertions are judged only after this module has seen its reset: a simulation
+  // that starts its registers at ones or at random values has no defined state
+  // before then. Nothing but the assertions reads this register, so synthesis
+  // removes it.
+  reg reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // protocol checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(issue && flight_count[2]));
       assert (!(row_finished && flight_count == 3'd0));
       assert (!(row_started && !unstarted));
