@@ -712,4 +712,6 @@ Changes after the freeze
   Reason: the top's gate-level sign-off runs (``gatesim``) failed in all 18 runs because, started with every register at one, the row command assertion of the partition controller fired at 4 ns, before the top's reset had reached the partition.
   The same start reproduces the failure on the RTL at the freeze commit, and passes after the change.
   The partition's netlist is unchanged apart from source-line attributes.
+* The aligner's assertion register is declared ahead of its first use.
+  Reason: the own four-state reset check and the write latency check (Icarus) stopped at elaboration, "Unable to bind wire/reg/memory reset_seen", since the lane FIFO assertions came before the declaration, which Verilator had accepted.
 

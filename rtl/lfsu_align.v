@@ -36,6 +36,16 @@ module lfsu_align #(
   localparam [4:0] LAST_ENTRY = LANE_FIFO_DEPTH - 1;
   localparam [4:0] FULL = LANE_FIFO_DEPTH;
 
+  // Assertions are judged only after this module has seen its reset: a simulation
+  // that starts its registers at ones or at random values has no defined state
+  // before then. Nothing but the assertions reads this register, so synthesis
+  // removes it.
+  reg reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // lane input registers
   reg [3:0]  in_valid;
   reg [63:0] in_data;
@@ -241,16 +251,6 @@ module lfsu_align #(
     next_sof <= lane_head[17];
     next_eol <= lane_head[16];
     next_row <= row_entry[row_pick];
-  end
-
-  // Assertions are judged only after this module has seen its reset: a simulation
-  // that starts its registers at ones or at random values has no defined state
-  // before then. Nothing but the assertions reads this register, so synthesis
-  // removes it.
-  reg reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
   end
 
   // the lanes run in lockstep, so their marks agree
