@@ -18,16 +18,18 @@ top_place_inputs = flow/top/config.mk flow/top/keepout.tcl flow/top/stitch.tcl f
 top_cts_inputs = flow/top/config.mk flow/top/release_guides.tcl flow/top/clock_regions.tcl flow/top/clock_balance.tcl flow/top/hold_mend.tcl flow/top/cts.tcl flow/top/constraints/flow.sdc flow/top/constraints/func.sdc
 top_grt_inputs = flow/top/config.mk flow/top/antennas.tcl flow/top/fastroute.tcl flow/top/global_route.tcl
 top_route_inputs = flow/top/config.mk
+top_eco_inputs = flow/top/config.mk flow/top/eco_common.tcl flow/top/eco_repair.tcl flow/top/eco_route.tcl flow/top/eco_check.tcl
 top_gds_inputs = flow/top/config.mk $(TOP_PART_GDS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clean top-force
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-clean top-force
 
 top-synth: $(TOP_WORK)/synth.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
-top-route: $(TOP_RESULTS)/5_route.odb
+top-route: $(TOP_RESULTS)/5_3_fillcell.odb
+top-eco: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 
 # A stamp is rewritten only when the content of its stage's inputs changes, so that a stage
@@ -57,8 +59,21 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/stamps/cts.sha2
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/stamps/grt.sha256
 	$(TOP_ORFS) do-grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/stamps/route.sha256
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/stamps/route.sha256
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
+
+# The setup ECO (flow/top/eco_common.tcl) writes 5_route.odb itself, in three sessions:
+# repair on a fresh extraction, routing of the edits, and a report on a second extraction.
+# Each output is removed first and must exist afterwards.
+TOP_ECO_EDITS := $(TOP_RESULTS)/5_4_eco_edits.txt
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_WORK)/stamps/eco.sha256
+	rm -f $@ $(TOP_ECO_EDITS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
+	test -f $(TOP_ECO_EDITS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	test -f $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check || { rm -f $@; exit 1; }
+	$(TOP_ORFS) do-5_route.sdc
 
 # The partition's GDS comes with its views and is merged as the cell of all four instances.
 $(TOP_WORK)/stamps/gds.sha256: $(TOP_PART_VIEWS)/lfsu_part.lef

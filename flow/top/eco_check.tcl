@@ -1,0 +1,14 @@
+# Setup ECO, third session: extract the result as sign-off does and report its slack. The
+# figures are a report; sign-off judges the layout.
+set ::eco_design 5_route.odb
+source [file join [file dirname [info script]] eco_common.tcl]
+
+eco_extract after
+lassign [eco_worst_slacks] setup hold
+puts [format "eco after: setup slow %.3f ns, hold fast %.3f ns" $setup $hold]
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+  > $::eco_reports/5_4_eco_after.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $::eco_reports/5_4_eco_after_hold.rpt
+if {$hold < $::eco_hold_floor} {
+  error [format "eco: hold at fast fell to %.3f ns, under the floor of %.3f ns" $hold $::eco_hold_floor]
+}
