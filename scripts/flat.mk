@@ -40,7 +40,7 @@ endif
 FLAT_SDC ?= flow/top/constraints/func.sdc
 FLAT_BUDGET_INSTANCES ?= u_part0 u_part3
 FLAT_FLOORPLAN_ODB ?= $(FLAT_TOP_RESULTS)/3_place.odb
-FLAT_PART_VIEW ?= build/part/abstract/lfsu_part_typ.lib
+FLAT_PART_VIEW ?= build/part/views/lfsu_part_typ.lib
 
 # One corner a session. A SPEF path may hold the word CORNER, which is replaced by the corner,
 # and a wildcard, which the shell expands.

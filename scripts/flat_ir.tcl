@@ -52,16 +52,32 @@ if {$power_file ne ""} {
   if {$name_column < 0 || $power_column < 0} {
     error "no instance and total power columns in $power_file: $header"
   }
-  set scale [expr {[string match *_mw [lindex $header $power_column]] ? 1e-3 : 1.0}]
+  switch -- [lindex $header $power_column] {
+    total_w { set scale 1.0 }
+    total_mw { set scale 1e-3 }
+    default { error "unit of [lindex $header $power_column] in $power_file not known" }
+  }
+  # The power figures name instances without the database's escapes (brackets, and a slash
+  # that is part of a name rather than a level), so each database name is looked up by its
+  # plain form, which must be unique.
+  set plain_names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set plain [string map {\\ ""} $name]
+    if {[dict exists $plain_names $plain]} {
+      error "two instances read as $plain once their escapes are taken out"
+    }
+    dict set plain_names $plain $name
+  }
   set total 0.0
   foreach line [lrange $lines 1 end] {
     set fields [split $line "\t"]
     set name [lindex $fields $name_column]
     set power [lindex $fields $power_column]
-    if {![string is double -strict $power] || [$block findInst $name] eq "NULL"} {
+    if {![string is double -strict $power] || ![dict exists $plain_names $name]} {
       error "line not understood in $power_file: $line"
     }
-    set_pdnsim_inst_power -inst $name -power [expr {$power * $scale}]
+    set_pdnsim_inst_power -inst [dict get $plain_names $name] -power [expr {$power * $scale}]
     set total [expr {$total + $power * $scale}]
   }
   set source "workload figures from $power_file"
