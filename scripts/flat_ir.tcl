@@ -14,7 +14,8 @@ proc verdict {name passed text} {
 
 # liberty at the typical corner, where the workload's power is given
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# the flow platform's standard-cell Liberty, as the flow and sign-off read it
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
 }

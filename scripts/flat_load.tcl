@@ -8,7 +8,9 @@ switch $corner {
   fast { set cell_corner fast_1p32V_m40C; set sram_corner fast_1p32V_m55C }
   default { error "corner $corner is neither slow nor fast" }
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+# The standard cells' Liberty is the flow platform's, which the flow and sign-off read; the
+# kit's own copy is a later revision (0.1.4 against 0.1.3) and read 0.2 ns slower on a top path.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
 foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }
