@@ -10,6 +10,12 @@ run                         stage reached      WNS (ns)    TNS (ns)  hold    ove
 `top_place_trial`_ plain    detailed place     -0.022      -0.022    n/r     n/r       n/r    die 8,630,105
 `top_place_trial`_ scan     detailed place     -0.102      -0.102    n/r     n/r       n/r    die 8,630,105
 `top_route_first`_          GDS, DRC open      -9.516      -553.4    -1.670  1,729     2,141  die 8,630,105
+`top_route_second`_         GDS                +0.50       0         +0.10   0         0      die 9,243,590
+`top_signoff_first`_        SIGNOFF FAIL       -0.395      n/r       -2.016  0         0      cells 427,044
+`top_signoff_second`_ 1     SIGNOFF FAIL       -0.071      n/r       +0.062  0         0      cells 421,721
+`top_eco`_ before           routed, GDS        -0.166      n/r       +0.035  0         0      die 9,243,590
+`top_eco`_ after            SIGNOFF PASS       +0.137      0         +0.026  0         0      cells 420,582
+`top_signoff_second`_ D     SIGNOFF OPEN       +0.109      0         +0.051  0         0      cells 420,959
 ==========================  =================  ==========  ========  ======  ========  =====  ================
 
 Slack is at the slow corner with ideal clocks, 5% derates and 0.25 ns setup
@@ -17,9 +23,16 @@ uncertainty. "n/r" marks a figure that the stage does not produce yet (hold,
 global-route overflow and DRC come with the clock tree and routing). Routed
 rows give the flow's slack after extraction, with the tree propagated, and hold
 at the fast corner. Their DRC is the router's count, not the kit's decks.
+Sign-off rows give sign-off's own slack (its extraction and corners), and the
+ECO rows the ECO stage's extraction, which matched sign-off's within 5 ps
+before the change; "cells" is sign-off's cell area in um2 (the top's own cells).
 
 .. _part_place_trial: part_place_trial.rst
 .. _part_route_first: part_route_first.rst
 .. _part_signoff: part_signoff.rst
 .. _top_place_trial: top_place_trial.rst
 .. _top_route_first: top_route_first.rst
+.. _top_route_second: top_route_second.rst
+.. _top_signoff_first: top_signoff_first.rst
+.. _top_signoff_second: top_signoff_second.rst
+.. _top_eco: top_eco.rst

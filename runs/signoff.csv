@@ -14,16 +14,16 @@ lfsu_part,synth_cells,13063
 lfsu_part,timed_endpoints,8670
 lfsu_part,wire_length_um,822596
 lfsu_top,bench_cycles_per_spectrum,260
-lfsu_top,cell_area_um2,427044
+lfsu_top,cell_area_um2,420959
 lfsu_top,core_area_um2,9.10287e+06
 lfsu_top,die_area_um2,9.24359e+06
-lfsu_top,excepted_endpoints,192
-lfsu_top,exceptions,10
-lfsu_top,hold_slack_ns,-2.01593
-lfsu_top,max_delays_ns,8.5
+lfsu_top,excepted_endpoints,358
+lfsu_top,exceptions,14
+lfsu_top,hold_slack_ns,0.050719
+lfsu_top,max_delays_ns,48.5
 lfsu_top,period_ns,8.5
-lfsu_top,power_mw,155.278
-lfsu_top,setup_slack_ns,-0.394912
-lfsu_top,synth_cells,10960
-lfsu_top,timed_endpoints,15942
-lfsu_top,wire_length_um,3.06058e+06
+lfsu_top,power_mw,154.773
+lfsu_top,setup_slack_ns,0.109265
+lfsu_top,synth_cells,10970
+lfsu_top,timed_endpoints,15943
+lfsu_top,wire_length_um,3.06282e+06

@@ -90,7 +90,28 @@ Global routing with repair and five rounds of antenna repair::
   grt slow setup: wns 0.001 tns 0.000
   grt fast hold: wns 0.101 tns 0.000
 
+Final clock structure
+---------------------
+
+In the last builds of this pass (RTL ``ebd4c56`` and later) the partitions'
+clock pins stay on the root net, and the region drivers and the partitions
+are padded to the latest of them after the tree, with the partition's own
+insertion of 1.59 ns counted; clock buffers with more than 8 loads are split
+after the tree, setup is repaired with a margin of 0.6 ns, and antennas are
+repaired a second time after global routing with a margin of 20%. On the
+build of ``fde03f7`` (``runs/top_eco.rst``)::
+
+  clock balance balanced, slow: east free 3.460 gated 3.504, north free 3.175 gated 3.165,
+    west free 3.476 gated 3.314, u_part0 3.686 u_part1 3.672 u_part2 3.620 u_part3 3.698 ns
+  cts slow setup: wns 0.512    cts fast hold: wns 0.100
+  grt slow setup: wns 0.407    overflow 0, antenna violations 0 after repair
+  detailed route: 0 violations, 40 minutes 44 seconds at eight threads
+
+The flow's own slack after routing (+0.33 ns at slow) was 0.5 ns better than
+sign-off's; the reasons and the ECO stage that closes the gap are in
+``runs/top_eco.rst``.
+
 Not checked
 -----------
 
-See the sign-off run record of the top for what the routed layout gave.
+See the sign-off run records of the top for what the routed layout gave.

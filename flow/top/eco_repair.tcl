@@ -27,6 +27,25 @@ if {$setup < $::eco_setup_margin} {
 
 set file [open $::eco_edits.new w]
 set edits 0
+
+# Hold at fast under the floor: a delay cell ahead of each such endpoint. The routed database
+# can have a few (a scan_in port path read +0.004 ns at fast on one build), and sizing cannot
+# add delay.
+set hold_cell sg13g2_dlygate4sd1_1
+set hold_pins {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $::eco_hold_floor \
+    -group_path_count 100 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} {
+    error "eco: hold under the floor at output port [get_full_name $pin], which the stage cannot mend"
+  }
+  dict set hold_pins [get_full_name $pin] [get_property $path slack]
+}
+dict for {pin slack} $hold_pins {
+  puts $file [list hold $pin $hold_cell]
+  puts [format "eco: hold %.3f ns at %s, a %s ahead of it" $slack $pin $hold_cell]
+  incr edits
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
@@ -44,4 +63,4 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
 close $file
 file rename -force $::eco_edits.new $::eco_edits
 lassign [eco_worst_slacks] setup hold
-puts [format "eco repaired: %d cells resized; setup slow %.3f ns, hold fast %.3f ns on the old wires" $edits $setup $hold]
+puts [format "eco repaired: %d edits; setup slow %.3f ns, hold fast %.3f ns on the old wires" $edits $setup $hold]

@@ -26,10 +26,38 @@ foreach line $lines {
   if {$line eq ""} {
     continue
   }
-  if {[llength $line] != 3 || [lindex $line 0] ne "resize"} {
+  if {[llength $line] != 3 || [lindex $line 0] ni {resize hold}} {
     error "eco: edit not understood: $line"
   }
   lassign $line verb name master_name
+  if {$verb eq "hold"} {
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+      error "eco: edit names a pin that the design does not hold: $line"
+    }
+    set load [sta::sta_to_db_inst [$pin instance]]
+    lassign [$load getLocation] x y
+    set count [dict size $changed]
+    set buffer eco_hold_$count
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$master_name] 0] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $buffer -net_name eco_hold_net_$count
+    # insert_buffer may append a number to the names given, so the new cell is found by
+    # comparison with the cells before
+    set added {}
+    foreach inst [$block getInsts] {
+      set cell [$inst getName]
+      if {![dict exists $before $cell] && ![dict exists $changed $cell]} {
+        lappend added $cell
+      }
+    }
+    if {[llength $added] != 1} {
+      error "eco: insert_buffer added [llength $added] cells for: $line"
+    }
+    puts "eco: [lindex $added 0] ahead of $name"
+    dict set changed [lindex $added 0] new
+    continue
+  }
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
