@@ -1,3 +1,6 @@
+# Clock gates first go to the nearest leaf of their region's tree, before wires are repaired.
+source $::env(TOP_FLOW_DIR)/clock_gates.tcl
+
 # The tree builder leaves the root net from the port to the three region drivers unbuffered,
 # 3 mm to the columns.
 estimate_parasitics -placement
