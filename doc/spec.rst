@@ -639,6 +639,58 @@ The core margin of 17.5 um on each side, rounded to whole sites and rows, gives 
 The band between the bank rows is about 1,183 − 2 × 219.77 = 744 um high.
 The partition has 126 input and 56 output pins, placed in one band of about 202 um on the west edge, alternately on Metal3 and Metal5 at 0.84 um on each layer.
 
+Hold budget at the partition ports
+----------------------------------
+
+The partition is signed off alone against budgets at its ports, and the top then assumes them.
+For setup the top keeps 5 ns of every period at every port, counted from the partition's mean clock arrival.
+For hold the budget is split by direction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Port direction
+     - Partition's constraint
+     - Value (ns)
+   * - Input
+     - ``set_input_delay -min``
+     - −0.35
+   * - Output
+     - ``set_output_delay -min``
+     - −0.20
+
+An input may therefore change 0.35 ns before the partition's mean clock arrival, and the partition's own hold repair adds the delay that this needs.
+An output holds for at least 0.20 ns after that arrival plus the hold uncertainty, which covers a top register that is clocked later than the partition's registers.
+Both values are kept in one file that the partition's constraints of both modes and the cross-level checks read (``flow/part/constraints/budget.tcl``).
+
+The top's clock tree is balanced at the slow corner, where the partitions' own insertion of about 1.6 ns is counted.
+At the fast corner the partition's insertion shrinks less than the top's buffers and wires, so the partition's registers end up later than the top's launching registers.
+The input figure is sized from that skew, and the output figure from the few top registers that are clocked after the partition's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item at the fast corner (ns)
+     - Inputs
+     - Outputs
+   * - Largest skew between the top's and the partition's port registers, any instance (build of ``d7aea65``)
+     - 0.30
+     - 0.12
+   * - Largest skew less the top's own shortest data delay and the capture hold, the part that the budget must cover
+     - 0.13
+     - 0.08
+   * - Budget
+     - 0.35
+     - 0.20
+   * - Margin
+     - 0.22
+     - 0.12
+
+The same budgets hold for the nearest and the farthest instance, since the figures above are the worst over all four.
+``make check-clock-skew`` compares every port path with them at both corners.
+
 Top outline
 -----------
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] flat_load.tcl]
 set budget_top 5.0
+source [file join [file dirname [info script]] .. flow part constraints budget.tcl]
 set hold_uncertainty 0.05
 set failures 0
 
@@ -123,13 +124,15 @@ foreach partition $partitions {
       set top_delay [expr {$arrival - $boundary}]
     }
 
-    # what the top side's 5 ns leaves after its own data path, or for hold its shortest delay
+    # what the top side's 5 ns leaves after its own data path, or for hold its shortest delay and
+    # the partition's hold budget
     if {$check eq "setup"} {
       set skew [expr {$launch - $capture}]
       set allowance [expr {$direction eq "input" ? $budget_top - $top_delay : $budget_top - $top_delay - $margin}]
     } else {
       set skew [expr {$capture - $launch}]
-      set allowance [expr {$direction eq "input" ? $top_delay : $top_delay - $margin - $hold_uncertainty}]
+      set allowance [expr {$direction eq "input" ? $top_delay + $part_hold_input_lead \
+        : $top_delay - $margin - $hold_uncertainty + $part_hold_output_hold}]
     }
     set spare [expr {$allowance - $skew}]
     if {$least eq "" || $spare < [lindex $least 0]} {

@@ -11,7 +11,7 @@ part_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PART_CO
 
 # stage inputs, tracked by content
 PART_RTL := $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f $(PART_CONFIG) --eval 'part-rtl: ; @echo $$(VERILOG_FILES)' part-rtl)
-PART_SDC = flow/part/constraints/flow.sdc
+PART_SDC = flow/part/constraints/flow.sdc flow/part/constraints/budget.tcl
 PART_SYNTH_INPUTS = $(PART_RTL) $(PART_SDC) $(PART_CONFIG)
 PART_FLOORPLAN_HOOKS = $(addprefix flow/part/,floorplan.tcl scan.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl \
   make_tracks.tcl fastroute.tcl)

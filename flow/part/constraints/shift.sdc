@@ -20,9 +20,24 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # every port 10 ns of the shift period, rst_n included
+# The flow reads a copy of this file from its results folder, so the budget file is looked for
+# beside this file, under the partition's flow folder (PART_DIR), and from the project's root.
+set budget_file ""
+foreach candidate [list [file join [file dirname [info script]] budget.tcl] \
+    [expr {[info exists ::env(PART_DIR)] ? "$::env(PART_DIR)/constraints/budget.tcl" : ""}] \
+    flow/part/constraints/budget.tcl] {
+  if {$candidate ne "" && [file readable $candidate]} { set budget_file $candidate; break }
+}
+if {$budget_file eq ""} { error "the partition's budget file flow/part/constraints/budget.tcl is not found" }
+source $budget_file
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 10.0 $inputs
-set_input_delay {*}$outside -min 0.0 $inputs
+
+# hold budget as in func; rst_n is held during shift and keeps no lead, since its
+# removal at the reset synchronizer is timed in this mode
+set data_inputs [lsearch -all -inline -not -exact [get_ports $inputs] [get_ports rst_n]]
+set_input_delay {*}$outside -min [expr {-$part_hold_input_lead}] $data_inputs
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 set_output_delay {*}$outside -max 10.0 [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
+set_output_delay {*}$outside -min [expr {-$part_hold_output_hold}] [all_outputs]
