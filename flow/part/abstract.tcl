@@ -38,6 +38,55 @@ if {[info exists ::env(PART_ROUTED)] && $::env(PART_ROUTED)} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name lfsu_part_$corner $::env(PART_ABSTRACT_DIR)/lfsu_part_$corner.lib
 
+# write_timing_model leaves out the drivers' capacitance limits, so the top loaded a partition
+# output with 0.35 pF against its buf_1's 0.30. Each output pin of the view gets its driver's limit.
+set cell_library ""
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  if {[string match *sg13g2_stdcell_* [file tail $lib]]} { set cell_library $lib }
+}
+if {$cell_library eq ""} { utl::error FLW 910 "no standard-cell Liberty among the $corner libraries" }
+set file [open $cell_library]
+set cell_text [read $file]
+close $file
+if {![regexp {default_max_capacitance\s*:\s*([0-9.]+)} $cell_text -> default_limit]} {
+  utl::error FLW 911 "no default_max_capacitance in $cell_library"
+}
+proc driver_limit {cell} {
+  upvar cell_text text default_limit default_limit
+  set start [string first "cell ($cell)" $text]
+  if {$start < 0} { utl::error FLW 912 "cell $cell not found in the standard-cell Liberty" }
+  set end [string first "\n  cell (" $text [expr {$start + 1}]]
+  if {$end < 0} { set end [string length $text] }
+  if {[regexp {max_capacitance\s*:\s*([0-9.]+)} [string range $text $start $end] -> limit]} { return $limit }
+  return $default_limit
+}
+
+set view_file $::env(PART_ABSTRACT_DIR)/lfsu_part_$corner.lib
+set file [open $view_file]
+set view [read $file]
+close $file
+set patched 0
+foreach port [get_ports -filter "direction == output"] {
+  set name [get_full_name $port]
+  set net [get_nets -quiet $name]
+  if {$net eq ""} { utl::error FLW 915 "no net named after the output $name" }
+  set drivers [lmap pin [get_pins -quiet -of_objects $net] {
+    expr {[get_property $pin direction] eq "output" ? $pin : [continue]}
+  }]
+  if {[llength $drivers] != 1} { utl::error FLW 913 "output $name has [llength $drivers] drivers" }
+  set limit [driver_limit [get_property [get_cells -of_objects [lindex $drivers 0]] ref_name]]
+  set pattern "pin(\"$name\") \{\n      direction : output;\n"
+  set at [string first $pattern $view]
+  if {$at < 0} { utl::error FLW 914 "pin $name not found in $view_file" }
+  set insert [expr {$at + [string length $pattern]}]
+  set view "[string range $view 0 [expr {$insert - 1}]]      max_capacitance : $limit;\n[string range $view $insert end]"
+  incr patched
+}
+set file [open $view_file w]
+puts -nonewline $file $view
+close $file
+puts "abstract: $patched output pins given their driver's capacitance limit"
+
 if {$corner ne "slow"} {
   exit
 }

@@ -41,6 +41,18 @@ define_pdn_grid -name top -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 5.0 -pitch 75.6 -offset 20.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer TopMetal2 -width 5.0 -pitch 75.6 -offset 20.0 -extend_to_boundary
+
+# The columns' Metal1 rails end at the partitions, up to 77 um past the last periodic strap, and a
+# clock buffer there dropped 29 mV. A strap pair at each inner column edge feeds those ends.
+set core_x [[$block getCoreArea] xMin]
+set cluster_west [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "lfsu_part" ? [[$inst getBBox] xMin] : 1e12}}]]
+set cluster_east [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "lfsu_part" ? [[$inst getBBox] xMax] : -1e12}}]]
+foreach center [list [expr {$cluster_west - [ord::microns_to_dbu 17.0]}] [expr {$cluster_east + [ord::microns_to_dbu 9.5]}]] {
+  add_pdn_stripe -grid top -layer TopMetal1 -width 5.0 -spacing 3.0 -pitch 100.0 -number_of_straps 1 \
+    -offset [ord::dbu_to_microns [expr {$center - $core_x}]] -starts_with POWER -extend_to_boundary
+}
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
