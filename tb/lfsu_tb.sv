@@ -726,6 +726,12 @@ module lfsu_tb;
     end
   end
 
+  // apb_pready only at the end of an access phase
+  always @(posedge pclk) begin
+    if (presetn && apb_pready === 1'b1 && !(apb_psel && apb_penable))
+      fail("apb_pready high outside an access phase");
+  end
+
   task automatic apb_access(input bit write, input int address, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit error, output bit done);
     if (apb_busy)
