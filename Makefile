@@ -10,6 +10,7 @@ include flow/part/part.mk
 include flow/top/top.mk
 -include tests/checks.mk
 -include scripts/flat.mk
+-include scripts/views.mk
 
 model-check:
 	mkdir -p build/model
@@ -17,16 +18,34 @@ model-check:
 	  --top-module lfsu_model_check model/lfsu_model_pkg.sv tb/lfsu_model_check.sv >build/model/build.log
 	build/model/obj/Vlfsu_model_check
 
-signoff-part: part-final
+# A level's sign-off runs again when its layout, views, configuration or testbench change. The
+# stamp is written only when the run ends without FAIL (PASS or OPEN), so a failed run repeats.
+SIGNOFF_COMMON := $(wildcard tb/*.sv tb/bench.mk model/*.sv) signoff/decks_main.toml
+SIGNOFF_PART_INPUTS := $(wildcard signoff/lfsu_part*.toml designs/lfsu_part.json flow/part/constraints/*)
+SIGNOFF_TOP_INPUTS := $(wildcard signoff/lfsu_top*.toml designs/lfsu_top.json flow/top/constraints/*)
+
+build/stamps/signoff_part: $(PART_WORK)/final.odb $(PART_VIEWS)/lfsu_part.lef $(SIGNOFF_PART_INPUTS) $(SIGNOFF_COMMON)
+	@mkdir -p $(@D)
 	signoff run signoff/lfsu_part.toml -j 4
+	touch $@
 
-signoff-top: top-final signoff-part
+build/stamps/signoff_top: $(TOP_RESULTS)/6_final.gds build/stamps/signoff_part $(SIGNOFF_TOP_INPUTS) $(SIGNOFF_COMMON)
+	@mkdir -p $(@D)
 	signoff run signoff/lfsu_top.toml -j 4
+	touch $@
 
-# every level from a clean checkout to GDS, sign-off of both, then the own
-# checks; -k keeps going past a failure so that every miss is reported
+signoff-part: build/stamps/signoff_part
+
+signoff-top: build/stamps/signoff_top
+
+# every level from a clean checkout to GDS, sign-off of both, then the own checks
+# The partition's sign-off runs beside the top's flow, which needs only the partition's views,
+# and -k keeps going past a failure so that every miss is reported.
 signoff:
-	$(MAKE) -k signoff-part signoff-top check-floorplan checks flat-checks
+	@status=0; \
+	$(MAKE) -k -j 2 signoff-part top-final || status=1; \
+	$(MAKE) -k signoff-top check-floorplan checks flat-checks || status=1; \
+	exit $$status
 
 ci:
 	bash scripts/ci.sh

@@ -1,4 +1,4 @@
-.PHONY: flat-timing budget-report flat-ir check-top-floorplan check-clock-skew flat-views flat-checks
+.PHONY: flat-timing flat-timing-kit budget-report flat-ir check-top-floorplan check-clock-skew flat-views flat-checks
 
 FLAT_OUT := build/flat
 FLAT_THREADS := 4
@@ -38,17 +38,20 @@ FLAT_IR_TOP_POWER ?= $(FLAT_TOP_SIGNOFF)/power/instances.tsv
 endif
 
 FLAT_SDC ?= flow/top/constraints/func.sdc
-FLAT_BUDGET_INSTANCES ?= u_part0 u_part3
+FLAT_BUDGET_INSTANCES ?= u_part0 u_part1 u_part2 u_part3
+FLAT_BUDGET_SDCS ?= flow/part/constraints/func.sdc flow/part/constraints/shift.sdc
+FLAT_BUDGET_DOC ?= doc/budgets.rst
 FLAT_FLOORPLAN_ODB ?= $(FLAT_TOP_RESULTS)/3_place.odb
 FLAT_PART_VIEW ?= build/part/views/lfsu_part_typ.lib
 
 # One corner a session. A SPEF path may hold the word CORNER, which is replaced by the corner,
-# and a wildcard, which the shell expands.
-flat_sta = FLAT_OUT=$(FLAT_OUT) FLAT_CORNER=$$corner FLAT_CLOCKS=$(2) FLAT_SDC=$(FLAT_SDC) \
+# and a wildcard, which the shell expands. The third and fourth arguments name another results
+# folder and the standard-cell Liberty (platform or kit), which is the platform's unless given.
+flat_sta = FLAT_OUT=$(or $(3),$(FLAT_OUT)) FLAT_STDCELL=$(or $(4),platform) FLAT_CORNER=$$corner FLAT_CLOCKS=$(2) FLAT_SDC=$(FLAT_SDC) \
   FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
   FLAT_PART_SPEF=$$(echo $(subst CORNER,$${corner},$(FLAT_PART_SPEF))) FLAT_TOP_SPEF=$$(echo $(subst CORNER,$${corner},$(FLAT_TOP_SPEF))) \
   FLAT_BUDGET_INSTANCES="$(FLAT_BUDGET_INSTANCES)" \
-  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/$(1).tcl >$(FLAT_OUT)/$(1)_$$corner.log 2>&1
+  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/$(1).tcl >$(or $(3),$(FLAT_OUT))/$(1)_$$corner.log 2>&1
 
 # a script's own result lines and any tool error, from its log
 flat_show = grep -E '^($(1):|Error|\[ERROR)' $(2)
@@ -74,7 +77,7 @@ flat-views:
 	done
 
 ifeq ($(FLAT_STAGE),placed)
-flat-timing budget-report check-clock-skew: flat-views
+flat-timing flat-timing-kit budget-report check-clock-skew: flat-views
 endif
 
 flat-timing:
@@ -86,15 +89,30 @@ flat-timing:
 	done; \
 	exit $$status
 
-budget-report:
-	@mkdir -p $(FLAT_OUT)
+# the same check on the kit's later standard-cell Liberty, kept apart from the results above
+flat-timing-kit:
+	@mkdir -p $(FLAT_OUT)/kit
 	@status=0; \
 	for corner in slow fast; do \
-	  $(call flat_sta,budget_report,$(FLAT_CLOCKS)) || status=1; \
+	  $(call flat_sta,flat_timing,$(FLAT_CLOCKS),$(FLAT_OUT)/kit,kit) || status=1; \
+	  $(call flat_show,flat_timing,$(FLAT_OUT)/kit/flat_timing_$$corner.log); \
+	done; \
+	exit $$status
+
+# The corners' figures and the partition's constraints as read are removed first, so that a
+# session that stops early leaves no earlier run's files for the table.
+budget-report:
+	@mkdir -p $(FLAT_OUT)
+	@rm -f $(FLAT_OUT)/budget_slow.* $(FLAT_OUT)/budget_fast.* \
+	  $(foreach sdc,$(FLAT_BUDGET_SDCS),$(FLAT_OUT)/budget_$(basename $(notdir $(sdc))).sdc)
+	@status=0; \
+	for corner in slow fast; do \
+	  FLAT_BUDGET_SDCS="$(FLAT_BUDGET_SDCS)" $(call flat_sta,budget_report,$(FLAT_CLOCKS)) || status=1; \
 	  $(call flat_show,budget_report,$(FLAT_OUT)/budget_report_$$corner.log); \
 	done; \
 	test $$status = 0 || { echo "budget_report: a corner did not finish: FAIL"; exit 1; }; \
-	FLAT_OUT=$(FLAT_OUT) FLAT_BUDGET_INSTANCES="$(FLAT_BUDGET_INSTANCES)" tclsh scripts/budget_report.tcl
+	FLAT_OUT=$(FLAT_OUT) FLAT_SDC=$(FLAT_SDC) FLAT_BUDGET_INSTANCES="$(FLAT_BUDGET_INSTANCES)" \
+	  FLAT_BUDGET_SDCS="$(FLAT_BUDGET_SDCS)" FLAT_BUDGET_DOC=$(FLAT_BUDGET_DOC) tclsh scripts/budget_report.tcl
 
 # the skew is measured on the built trees whatever FLAT_CLOCKS says
 check-clock-skew:

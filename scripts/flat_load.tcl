@@ -8,9 +8,16 @@ switch $corner {
   fast { set cell_corner fast_1p32V_m40C; set sram_corner fast_1p32V_m55C }
   default { error "corner $corner is neither slow nor fast" }
 }
-# The standard cells' Liberty is the flow platform's, which the flow and sign-off read; the
-# kit's own copy is a later revision (0.1.4 against 0.1.3) and read 0.2 ns slower on a top path.
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
+# The standard cells' Liberty is the flow platform's, which the flow and sign-off read. The kit's
+# own copy (FLAT_STDCELL=kit) is a later revision, 0.1.4 against 0.1.3, whose wider pin capacitance
+# ranges read about 0.2 ns slower on top paths at slow.
+set stdcell [expr {[info exists ::env(FLAT_STDCELL)] ? $::env(FLAT_STDCELL) : "platform"}]
+switch $stdcell {
+  platform { set stdcell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib }
+  kit { set stdcell_lib $kit/sg13g2_stdcell/lib }
+  default { error "FLAT_STDCELL $stdcell is neither platform nor kit" }
+}
+read_liberty $stdcell_lib/sg13g2_stdcell_$cell_corner.lib
 foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] flat_load.tcl]
 set failures 0
+puts "flat_timing: $corner standard cells: $stdcell Liberty from $stdcell_lib"
 
 proc verdict {name passed text} {
   set word [expr {$passed ? "PASS" : "FAIL"}]

@@ -1,0 +1,146 @@
+.PHONY: views pin-tables cell-count
+
+VIEWS_OUT := build/views
+VIEWS_THREADS := 2
+VIEWS_CORNERS := slow typ fast
+VIEWS_PART_SIGNOFF := build/signoff/lfsu_part
+VIEWS_TOP_SIGNOFF := build/signoff/lfsu_top
+
+# sign-off's name for each corner's extraction
+VIEWS_EXTRACTION_slow := slow_1p08V_125C
+VIEWS_EXTRACTION_typ := typ_1p20V_25C
+VIEWS_EXTRACTION_fast := fast_1p32V_m40C
+views_sources = $(1)/layout/final.v $(foreach corner,$(VIEWS_CORNERS),$(1)/parasitics/$(VIEWS_EXTRACTION_$(corner)).spef)
+
+# the netlist and parasitics of the views are sign-off's own
+$(call views_sources,$(VIEWS_PART_SIGNOFF)): build/stamps/signoff_part ;
+$(call views_sources,$(VIEWS_TOP_SIGNOFF)): build/stamps/signoff_top ;
+
+# one openroad session a Liberty corner: level, corner, database, sign-off folder
+views_liberty = mkdir -p $(VIEWS_OUT)/logs && \
+  VIEWS_VIEW=liberty VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_ODB=$(3) VIEWS_OUT=$(@D) \
+  VIEWS_SPEF=$(4)/parasitics/$(VIEWS_EXTRACTION_$(2)).spef VIEWS_SDC=$(VIEWS_SDC_$(1)) \
+  VIEWS_WORK=$(VIEWS_OUT)/work/$(1)_$(2) VIEWS_PART_LIB=$(VIEWS_OUT)/lfsu_part/lfsu_part_$(2).lib \
+  VIEWS_PART_LEF=$(VIEWS_OUT)/lfsu_part/lfsu_part.lef \
+  openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/views.tcl \
+  >$(VIEWS_OUT)/logs/$(1)_$(2).log 2>&1 \
+  || { tail -5 $(VIEWS_OUT)/logs/$(1)_$(2).log; echo "views: $(1) Liberty at $(2) failed"; exit 1; }
+
+# the Liberty views are of the functional mode
+VIEWS_SDC_lfsu_part := flow/part/constraints/func.sdc
+VIEWS_SDC_lfsu_top := flow/top/constraints/func.sdc
+
+# partition
+VIEWS_PART := $(VIEWS_OUT)/lfsu_part
+VIEWS_PART_SOURCED := $(addprefix $(VIEWS_PART)/,flow.sdc $(notdir $(wildcard flow/part/constraints/*.tcl)))
+VIEWS_PART_FILES := $(addprefix $(VIEWS_PART)/lfsu_part,.gds .lef .v _func.sdc _shift.sdc \
+  $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef)) $(VIEWS_PART_SOURCED)
+
+$(VIEWS_PART)/lfsu_part.gds: $(PART_WORK)/final.odb
+	@mkdir -p $(@D)
+	cp $(PART_RESULTS)/6_final.gds $@
+
+# The partition's abstract is the one that the top was built with, written from its final
+# database by the partition's own view rule.
+$(VIEWS_PART)/lfsu_part.lef: $(PART_VIEWS)/lfsu_part.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Sign-off's netlist keeps the antenna diodes, which the flow's 6_final.v leaves out and
+# the extraction names.
+$(VIEWS_PART)/lfsu_part.v: $(VIEWS_PART_SIGNOFF)/layout/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_PART)/lfsu_part_%.spef: $(call views_sources,$(VIEWS_PART_SIGNOFF))
+	@mkdir -p $(@D)
+	cp $(VIEWS_PART_SIGNOFF)/parasitics/$(VIEWS_EXTRACTION_$*).spef $@
+
+$(VIEWS_PART)/lfsu_part_%.lib: $(PART_WORK)/final.odb $(call views_sources,$(VIEWS_PART_SIGNOFF)) \
+    scripts/views.tcl $(wildcard flow/part/constraints/*)
+	@mkdir -p $(@D)
+	$(call views_liberty,lfsu_part,$*,$(PART_RESULTS)/6_final.odb,$(VIEWS_PART_SIGNOFF))
+
+# The partition's modes source the flow's SDC and the budget from their own folder, so those
+# are copied beside them under their own names.
+$(VIEWS_PART)/lfsu_part_%.sdc: flow/part/constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_PART_SOURCED): $(VIEWS_PART)/%: flow/part/constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# top, with the partition merged into its GDS
+VIEWS_TOP := $(VIEWS_OUT)/lfsu_top
+VIEWS_TOP_FILES := $(addprefix $(VIEWS_TOP)/lfsu_top,.gds .lef .v _func.sdc _shift.sdc \
+  $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
+
+$(VIEWS_TOP)/lfsu_top.gds: $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_TOP)/lfsu_top.lef: $(TOP_RESULTS)/6_final.gds scripts/views.tcl
+	@mkdir -p $(@D)
+	@mkdir -p $(VIEWS_OUT)/logs
+	VIEWS_VIEW=lef VIEWS_LEVEL=lfsu_top VIEWS_ODB=$(TOP_RESULTS)/6_final.odb VIEWS_OUT=$(@D) \
+	  openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/views.tcl \
+	  >$(VIEWS_OUT)/logs/lfsu_top_lef.log 2>&1 \
+	  || { tail -5 $(VIEWS_OUT)/logs/lfsu_top_lef.log; echo "views: lfsu_top lef failed"; exit 1; }
+
+$(VIEWS_TOP)/lfsu_top.v: $(VIEWS_TOP_SIGNOFF)/layout/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_TOP)/lfsu_top_%.spef: $(call views_sources,$(VIEWS_TOP_SIGNOFF))
+	@mkdir -p $(@D)
+	cp $(VIEWS_TOP_SIGNOFF)/parasitics/$(VIEWS_EXTRACTION_$*).spef $@
+
+$(VIEWS_TOP)/lfsu_top_%.lib: $(TOP_RESULTS)/6_final.gds $(call views_sources,$(VIEWS_TOP_SIGNOFF)) \
+    $(VIEWS_PART)/lfsu_part_%.lib $(VIEWS_PART)/lfsu_part.lef scripts/views.tcl $(wildcard flow/top/constraints/*)
+	@mkdir -p $(@D)
+	$(call views_liberty,lfsu_top,$*,$(TOP_RESULTS)/6_final.odb,$(VIEWS_TOP_SIGNOFF))
+
+$(VIEWS_TOP)/lfsu_top_%.sdc: flow/top/constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEWS_PART_FILES) $(VIEWS_TOP_FILES)
+
+# The pin tables and cell counts read the final databases as they stand. Naming them as
+# prerequisites would let make rerun the levels' own flows.
+VIEWS_PART_ODB ?= $(PART_RESULTS)/6_final.odb
+VIEWS_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+
+pin-tables:
+	@mkdir -p $(VIEWS_OUT)/logs
+	@for level in part top; do \
+	  if [ $$level = part ]; then odb=$(VIEWS_PART_ODB); else odb=$(VIEWS_TOP_ODB); fi; \
+	  test -f $$odb || { echo "pin_table: $$odb not found: FAIL"; exit 1; }; \
+	  PIN_TABLE_ODB=$$odb PIN_TABLE_OUT=doc/pins_lfsu_$$level.rst \
+	    openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/pin_table.tcl \
+	    >$(VIEWS_OUT)/logs/pin_table_$$level.log 2>&1 \
+	    || { tail -5 $(VIEWS_OUT)/logs/pin_table_$$level.log; echo "pin_table: $$level failed: FAIL"; exit 1; }; \
+	  grep '^pin_table:' $(VIEWS_OUT)/logs/pin_table_$$level.log; \
+	done
+
+# The engine's estimate in the requirements is about 75,000 placed cells, four partitions of
+# about 16,000 and 11,000 of the top's own.
+VIEWS_CELL_ESTIMATE := 75000
+
+cell-count:
+	@mkdir -p $(VIEWS_OUT)/logs
+	@for level in part top; do \
+	  if [ $$level = part ]; then odb=$(VIEWS_PART_ODB); else odb=$(VIEWS_TOP_ODB); fi; \
+	  test -f $$odb || { echo "cell_count: $$odb not found: FAIL"; exit 1; }; \
+	  CELL_COUNT_ODB=$$odb openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/cell_count.tcl \
+	    >$(VIEWS_OUT)/logs/cell_count_$$level.log 2>&1 \
+	    || { tail -5 $(VIEWS_OUT)/logs/cell_count_$$level.log; echo "cell_count: $$level failed: FAIL"; exit 1; }; \
+	  sed -n '/^cell_count: lfsu_[a-z]*,/,/^cell_count: .* total/p' $(VIEWS_OUT)/logs/cell_count_$$level.log; \
+	done
+	@part=$$(sed -n 's/^cell_count: lfsu_part total \([0-9]*\)$$/\1/p' $(VIEWS_OUT)/logs/cell_count_part.log); \
+	top=$$(sed -n 's/^cell_count: lfsu_top total \([0-9]*\)$$/\1/p' $(VIEWS_OUT)/logs/cell_count_top.log); \
+	test -n "$$part" -a -n "$$top" || { echo "cell_count: a level's total is missing: FAIL"; exit 1; }; \
+	engine=$$((4 * part + top)); \
+	printf "cell_count: engine 4 x %d + %d = %d placed cells, %+d%% against the estimate of about %d\n" \
+	  $$part $$top $$engine $$((100 * (engine - $(VIEWS_CELL_ESTIMATE)) / $(VIEWS_CELL_ESTIMATE))) $(VIEWS_CELL_ESTIMATE)
