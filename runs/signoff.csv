@@ -1,29 +1,29 @@
 name,figure,value
 lfsu_part,bench_cycles_per_spectrum,260
-lfsu_part,cell_area_um2,302210
+lfsu_part,cell_area_um2,306527
 lfsu_part,core_area_um2,1.68157e+06
 lfsu_part,die_area_um2,1.77867e+06
 lfsu_part,excepted_endpoints,10
 lfsu_part,exceptions,6
-lfsu_part,hold_slack_ns,0.042133
+lfsu_part,hold_slack_ns,0.045375
 lfsu_part,max_delays_ns,8.5
 lfsu_part,period_ns,8.5
-lfsu_part,power_mw,29.6146
-lfsu_part,setup_slack_ns,0.875534
+lfsu_part,power_mw,29.7206
+lfsu_part,setup_slack_ns,0.896272
 lfsu_part,synth_cells,13063
 lfsu_part,timed_endpoints,8670
-lfsu_part,wire_length_um,822596
+lfsu_part,wire_length_um,831390
 lfsu_top,bench_cycles_per_spectrum,260
-lfsu_top,cell_area_um2,420959
+lfsu_top,cell_area_um2,417359
 lfsu_top,core_area_um2,9.10287e+06
 lfsu_top,die_area_um2,9.24359e+06
 lfsu_top,excepted_endpoints,358
 lfsu_top,exceptions,14
-lfsu_top,hold_slack_ns,0.050719
+lfsu_top,hold_slack_ns,0.033232
 lfsu_top,max_delays_ns,48.5
 lfsu_top,period_ns,8.5
-lfsu_top,power_mw,154.773
-lfsu_top,setup_slack_ns,0.109265
+lfsu_top,power_mw,154.895
+lfsu_top,setup_slack_ns,0.154843
 lfsu_top,synth_cells,10970
 lfsu_top,timed_endpoints,15943
-lfsu_top,wire_length_um,3.06282e+06
+lfsu_top,wire_length_um,3.05684e+06

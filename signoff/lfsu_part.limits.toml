@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline at RTL freeze: 56% utilization, 1,456.80 x 1,220.94 um
+[[goal]]
+figure = "die_area_um2"
+max = 1780000

@@ -1,6 +1,10 @@
-include = "signoff/lfsu_part.limits.toml"
+include = ["signoff/lfsu_part.limits.toml", "signoff/decks_$decks.toml"]
 design = "designs/lfsu_part.json"
 patience = 4
+
+# the kit's extra DRC rules run once a release, in their own run: -D decks=extra
+[vars]
+decks = "main"
 
 [files]
 synth = "build/part/results/ihp-sg13g2/lfsu_part/base/1_2_yosys.v"
@@ -19,8 +23,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
 
-[decks]
-extra_rules = false
 
 [[mode]]
 name = "func"

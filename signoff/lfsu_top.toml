@@ -1,6 +1,10 @@
-include = "signoff/lfsu_top.limits.toml"
+include = ["signoff/lfsu_top.limits.toml", "signoff/decks_$decks.toml"]
 design = "designs/lfsu_top.json"
 patience = 6
+
+# the kit's extra DRC rules run once a release, in their own run: -D decks=extra
+[vars]
+decks = "main"
 
 [files]
 synth = "build/top/synth.v"
@@ -30,8 +34,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and the retiming flops at the scan ports are added after global placement, the RTL ties scan_out low, and the partitions read scan_in only in shift"
 
-[decks]
-extra_rules = false
 
 [[mode]]
 name = "func"
