@@ -644,6 +644,7 @@ Hold budget at the partition ports
 
 The partition is signed off alone against budgets at its ports, and the top then assumes them.
 For setup the top keeps 5 ns of every period at every port, counted from the partition's mean clock arrival.
+The one exception is ``scan_in`` in ``func``, where the top keeps 6.0 ns, because the top's own scan port already takes 4.25 ns of the period and ``scan_in`` reaches only the first flop of each chain.
 For hold the budget is split by direction.
 
 .. list-table::
@@ -663,6 +664,7 @@ For hold the budget is split by direction.
 An input may therefore change 0.35 ns before the partition's mean clock arrival, and the partition's own hold repair adds the delay that this needs.
 An output holds for at least 0.20 ns after that arrival plus the hold uncertainty, which covers a top register that is clocked later than the partition's registers.
 Both values are kept in one file that the partition's constraints of both modes and the cross-level checks read (``flow/part/constraints/budget.tcl``).
+In ``shift`` the same values apply, except that ``rst_n`` keeps a minimum delay of 0.0 ns, because it is held during shift and its removal at the reset synchronizer is timed there.
 
 The top's clock tree is balanced at the slow corner, where the partitions' own insertion of about 1.6 ns is counted.
 At the fast corner the partition's insertion shrinks less than the top's buffers and wires, so the partition's registers end up later than the top's launching registers.

@@ -6,7 +6,7 @@ PART_WORK ?= build/part
 PART_RESULTS = $(PART_WORK)/results/ihp-sg13g2/lfsu_part/base
 PART_CORES := 4
 
-part_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PART_CONFIG) \
+part_orfs = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PART_CONFIG) \
   WORK_HOME=$(abspath $(1)) NUM_CORES=$(PART_CORES)
 
 # stage inputs, tracked by content

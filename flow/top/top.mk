@@ -6,7 +6,7 @@ TOP_PART_VIEWS ?= build/part/views
 TOP_PART_GDS ?= build/part/results/ihp-sg13g2/lfsu_part/base/6_final.gds
 TOP_RTL ?= $(addprefix rtl/,$(TOP_RTL_FILES))
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TOP_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) NUM_CORES=8 \
   TOP_PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) TOP_PART_GDS=$(abspath $(TOP_PART_GDS)) TOP_RTL="$(abspath $(TOP_RTL))"
 

@@ -59,11 +59,11 @@ set_output_delay {*}$outside -min $output_min $config_outputs
 
 # test
 # scan_in feeds only the first flop of a chain, while the top's scan port alone takes 4.25 ns
-# of the period, so the top side gets 6.5 ns of it here.
+# of the period, so the top side gets 6.0 ns of it here.
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 5.0 [get_ports {test_mode scan_en}]
-set_input_delay {*}$outside -max 6.5 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 6.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min $input_min $test_inputs
 set_output_delay {*}$outside -max 5.0 $test_outputs
 set_output_delay {*}$outside -min $output_min $test_outputs
