@@ -1,18 +1,18 @@
 name,figure,value
 lfsu_part,bench_cycles_per_spectrum,260
-lfsu_part,cell_area_um2,306527
+lfsu_part,cell_area_um2,308067
 lfsu_part,core_area_um2,1.68157e+06
 lfsu_part,die_area_um2,1.77867e+06
 lfsu_part,excepted_endpoints,10
 lfsu_part,exceptions,6
-lfsu_part,hold_slack_ns,0.045375
+lfsu_part,hold_slack_ns,0.043281
 lfsu_part,max_delays_ns,8.5
 lfsu_part,period_ns,8.5
-lfsu_part,power_mw,29.7206
-lfsu_part,setup_slack_ns,0.896272
+lfsu_part,power_mw,29.9113
+lfsu_part,setup_slack_ns,0.134413
 lfsu_part,synth_cells,13063
 lfsu_part,timed_endpoints,8670
-lfsu_part,wire_length_um,831390
+lfsu_part,wire_length_um,838011
 lfsu_top,bench_cycles_per_spectrum,260
 lfsu_top,cell_area_um2,417359
 lfsu_top,core_area_um2,9.10287e+06
