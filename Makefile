@@ -61,4 +61,8 @@ doc/images/lfsu_top_routed.png: build/top/results/ihp-sg13g2/lfsu_top/base/6_fin
 	PICTURE_DB=$< PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl
 
-pictures: doc/images/lfsu_part_routed.png doc/images/lfsu_top_routed.png
+# the assembled engine from its GDS, with the partitions' contents
+doc/images/lfsu_engine.png: build/top/results/ihp-sg13g2/lfsu_top/base/6_final.gds scripts/gds_picture.py
+	PICTURE_WIDTH=$(PICTURE_WIDTH) $(or $(PYTHON_EXE),python3) scripts/gds_picture.py $< $@
+
+pictures: doc/images/lfsu_engine.png doc/images/lfsu_part_routed.png doc/images/lfsu_top_routed.png

@@ -6,6 +6,7 @@ The architecture was reviewed against the requirements before design work starte
 Each row below is a fault that a case showed, with its severity, the fix now in the specification and the test or run that covers it.
 Rows 11 to 13 were found later in the same way and were fixed before the RTL.
 Rows 14 and 15 come from the first routed pass of the top, and rows 16 to 18 from the review of the floorplan that was changed after it.
+Rows 19 to 22 come from the whole sign-off runs of both levels and the flat checks across them.
 Bench runs are runs of the ``lfsu_top`` testbench, named by their ``test`` argument.
 
 .. list-table::
@@ -107,6 +108,26 @@ Bench runs are runs of the ``lfsu_top`` testbench, named by their ``test`` argum
      - low
      - The partition and top outline sections and the top floorplan table now give the built sizes, the pin band of 202 um and the derivation of the widths.
      - Specification, sections Partition floorplan, Top floorplan and Sizes and margins
+   * - 19
+     - The tree builder's sink clustering handed a clock gate to a leaf buffer far from it, and wire repair then buffered that net. The aligner's output registers behind ``u_gate_shown`` were clocked 0.52 ns after the mean of the port registers at slow, against 0.5 ns, and the figure moved with unrelated netlist changes.
+     - high
+     - Each clock gate is driven from the nearest leaf of its own region's tree with room under the fanout limit, before wires are repaired.
+     - Sign-off ``clocks`` check of the top, ``runs/closure_trial.rst`` and the release record
+   * - 20
+     - At the fast corner the top's launching registers were clocked up to 0.30 ns before the partitions' capture registers, while the partition's hold budget promised nothing before its mean clock arrival. Flat hold was met only by delay inside the partition.
+     - medium
+     - Hold budget split at the partition ports (inputs 0.35 ns before the mean clock arrival, outputs 0.20 ns after it), derived in the specification, and the partition's hold repair covers it.
+     - ``make check-clock-skew``, ``make budget-report`` (``doc/budgets.rst``), partition sign-off
+   * - 21
+     - The columns' Metal1 rails ran up to 77 um past the last TopMetal1 strap to the partitions' edge, and a clock buffer there dropped 28.8 mV, so the summed VDD drop reached 3.04% against 3%.
+     - medium
+     - A strap pair at each inner column edge.
+     - ``make flat-ir`` in the release record
+   * - 22
+     - The partition's timing views gave no capacitance limit on its outputs, so the top loaded a ``buf_1`` output with 0.35 pF against 0.30 without repair seeing it.
+     - medium
+     - The views give each output pin its driver's limit, which the top's repair and sign-off then hold.
+     - Sign-off ``electrical`` check of the top in the release record
 
 SRAM figures were also corrected in the review.
 The clock to output is about 6.6 ns for the banks and 6.4 ns for the map SRAM at the slow corner, and the SRAM inputs need up to about 1.07 ns of hold there.

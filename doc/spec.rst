@@ -753,6 +753,47 @@ Nothing has been added to reach a size.
 Scan replacement adds a tie cell to the reset pin of every flop that has no reset (3,076 in the partition), which the counts above do not include.
 The lengths of the scan chains will be taken from the scan-inserted netlists.
 
+Placed cells
+------------
+
+The placed counts below are from the final databases of the clean run of ``f7f70bf`` (``make cell-count``, release record).
+They count every placed standard cell, with buffers, the clock tree and the scan flops, and leave out fill, decap and antenna cells (the kit has no tap cell).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - Cells
+     - ``lfsu_part``
+     - ``lfsu_top``
+   * - Logic
+     - 9,301
+     - 5,954
+   * - Flops and latches (scan)
+     - 1,977
+     - 3,479
+   * - Buffers and inverters
+     - 2,720
+     - 4,358
+   * - Clock buffers, inverters and gates
+     - 869
+     - 1,301
+   * - Delay cells
+     - 617
+     - 268
+   * - Tie cells
+     - 3,105
+     - 3,173
+   * - Total
+     - 18,589
+     - 18,533
+
+The engine has 4 x 18,589 + 18,533 = 92,889 placed cells, 23% over the requirements' estimate of about 75,000.
+The tie cells account for 15,593 of them, one for the reset pin of every flop that has no reset.
+Without them the engine has 77,296 cells, within 3% of the estimate.
+The planned size of the engine is therefore about 93,000 placed cells, of which about 15,600 are tie cells.
+Nothing was added or removed to move the count.
+
 RTL freeze
 ==========
 

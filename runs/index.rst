@@ -16,6 +16,11 @@ run                         stage reached      WNS (ns)    TNS (ns)  hold    ove
 `top_eco`_ before           routed, GDS        -0.166      n/r       +0.035  0         0      die 9,243,590
 `top_eco`_ after            SIGNOFF PASS       +0.137      0         +0.026  0         0      cells 420,582
 `top_signoff_second`_ D     SIGNOFF OPEN       +0.109      0         +0.051  0         0      cells 420,959
+`liberty_revision`_ kit     flat timing        -0.085      -0.530    +0.025  n/r       n/r    n/r
+`closure_trial`_ E part     SIGNOFF PASS       +0.896      0         +0.045  0         0      cells 306,527
+`closure_trial`_ E top      30 passed          +0.155      0         +0.033  0         0      cells 417,359
+`release_1_0`_ part         SIGNOFF PASS       +0.134      0         +0.043  0         0      cells 308,067
+`release_1_0`_ top          SIGNOFF PASS       +0.106      0         +0.031  0         0      cells 418,656
 ==========================  =================  ==========  ========  ======  ========  =====  ================
 
 Slack is at the slow corner with ideal clocks, 5% derates and 0.25 ns setup
@@ -26,6 +31,10 @@ at the fast corner. Their DRC is the router's count, not the kit's decks.
 Sign-off rows give sign-off's own slack (its extraction and corners), and the
 ECO rows the ECO stage's extraction, which matched sign-off's within 5 ps
 before the change; "cells" is sign-off's cell area in um2 (the top's own cells).
+The ``closure_trial`` top row passed 30 checks and failed only the pending row of the port skew, which nothing failed
+under any more; the row was removed.
+The ``liberty_revision`` row is flat timing of run D's sign-off outputs with
+the kit's later standard-cell Liberty (0.1.4) in place of the platform's.
 
 .. _part_place_trial: part_place_trial.rst
 .. _part_route_first: part_route_first.rst
@@ -36,3 +45,6 @@ before the change; "cells" is sign-off's cell area in um2 (the top's own cells).
 .. _top_signoff_first: top_signoff_first.rst
 .. _top_signoff_second: top_signoff_second.rst
 .. _top_eco: top_eco.rst
+.. _liberty_revision: liberty_revision.rst
+.. _closure_trial: closure_trial.rst
+.. _release_1_0: release_1_0.rst
