@@ -25,9 +25,11 @@ The partition's first sign-off in that run failed only its `record` check,
 because the recorded figures were those of the trial build; it passed once
 they were updated to the run's own (`12753c4`), with nothing rebuilt. Flat
 timing across the levels is met at both corners, and every own check passes
-except the port budget report, which finds two scan port rows where the
+except two: the port budget report finds two scan port rows where the
 partition side uses more than its budget with the top's real driver and load
-(flat slack positive). The release runs (`signoff run ... --release`) pass at
+(flat slack positive), and flat timing on the kit's later Liberty misses setup
+(see the known weaknesses). The engine is therefore signed off by `signoff`,
+with those own checks still open. The release runs (`signoff run ... --release`) pass at
 both levels, and the kit's extra DRC rules, run on each level's release GDS,
 are clean. The release record `runs/release_1_0.rst` gives these, the stricter
 antenna deck and the wall times. What is open stands in `signoff/pending`.
