@@ -150,3 +150,11 @@ check-top-floorplan:
 	exit $$status
 
 flat-checks: check-top-floorplan flat-timing budget-report check-clock-skew flat-ir
+
+# Stricter antenna deck on the top's GDS, which holds the partition's as the cell of all four
+# instances (scripts/antenna_strict.py). About 11 minutes on one core.
+PYTHON_EXE ?= python3
+ANTENNA_STRICT_OUT := build/flat/antenna_strict
+.PHONY: antenna-strict
+antenna-strict: $(TOP_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/antenna_strict.py $(TOP_RESULTS)/6_final.gds lfsu_top $(ANTENNA_STRICT_OUT)

@@ -14,7 +14,11 @@ export SDC_FILE = $(PART_DIR)/constraints/flow.sdc
 # SRAM views from the kit
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_CELLS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+# The flow reads a run-time copy of each SRAM's LEF with its pins' gate areas scaled by
+# PART_SRAM_GATE_SCALE, so that antenna repair allows for the kit's deck, which reads the smaller
+# drawn gate and the SRAM's own Metal2 (scripts/sram_antenna_lef.py, written by part.mk).
+export PART_SRAM_LEF_DIR ?= $(REPO_DIR)/build/sram_lef
+export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(PART_SRAM_LEF_DIR)/$(cell).lef)
 export ADDITIONAL_GDS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
 export ADDITIONAL_SLOW_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)

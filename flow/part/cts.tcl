@@ -130,8 +130,16 @@ while {$changed} {
 estimate_parasitics -placement
 puts "clock fanout: $twins tree buffers split"
 
-# setup and hold at both corners
+# setup and hold at both corners; the outputs' hold is repaired against the promise plus the
+# flow allowance (flow/part/constraints/budget.tcl), then set back to the promise
+source $::env(PART_DIR)/constraints/budget.tcl
+set outputs [get_ports -filter "direction == output"]
+set_output_delay {*}[at_mean_arrival clk] -min \
+  [expr {-($part_hold_output_hold + $part_hold_output_flow_allowance)}] $outputs
+puts [format "output hold: repaired %.2f ns past the mean clock arrival, %.2f ns more than the budget" \
+  [expr {$part_hold_output_hold + $part_hold_output_flow_allowance}] $part_hold_output_flow_allowance]
 repair_timing_helper
+set_output_delay {*}[at_mean_arrival clk] -min [expr {-$part_hold_output_hold}] $outputs
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

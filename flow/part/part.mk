@@ -9,6 +9,18 @@ PART_CORES := 4
 part_orfs = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PART_CONFIG) \
   WORK_HOME=$(abspath $(1)) NUM_CORES=$(PART_CORES)
 
+# run-time SRAM LEFs for antenna repair (flow/part/config.mk)
+PART_SRAM_GATE_SCALE := 0.8
+PART_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+PART_SRAM_LEF_DIR ?= $(CURDIR)/build/sram_lef
+export PART_SRAM_LEF_DIR
+PART_SRAM_LEFS = $(foreach cell,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(PART_SRAM_LEF_DIR)/$(cell).lef)
+
+$(PART_SRAM_LEF_DIR)/%.lef: $(PART_SRAM_DIR)/%.lef scripts/sram_antenna_lef.py flow/part/part.mk
+	@mkdir -p $(dir $@)
+	python3 scripts/sram_antenna_lef.py $(PART_SRAM_GATE_SCALE) $< $@.new
+	mv $@.new $@
+
 # stage inputs, tracked by content
 PART_RTL := $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f $(PART_CONFIG) --eval 'part-rtl: ; @echo $$(VERILOG_FILES)' part-rtl)
 PART_SDC = flow/part/constraints/flow.sdc flow/part/constraints/budget.tcl
@@ -34,7 +46,7 @@ part-force:
 $(PART_WORK)/stamps/synth: part-force
 	$(call part_stamp,$@,$(PART_SYNTH_INPUTS))
 
-$(PART_WORK)/synth.v: $(PART_WORK)/stamps/synth
+$(PART_WORK)/synth.v: $(PART_WORK)/stamps/synth | $(PART_SRAM_LEFS)
 	$(call part_orfs,$(PART_WORK)) clean_synth
 	$(call part_orfs,$(PART_WORK)) synth
 	cp $(PART_RESULTS)/1_2_yosys.v $@
@@ -42,8 +54,8 @@ $(PART_WORK)/synth.v: $(PART_WORK)/stamps/synth
 part-synth: $(PART_WORK)/synth.v
 
 # floorplan: macros, pins, scan flops, grid
-$(PART_WORK)/stamps/floorplan: $(PART_WORK)/synth.v part-force
-	$(call part_stamp,$@,$(PART_WORK)/synth.v $(PART_RESULTS)/1_synth.sdc $(PART_FLOORPLAN_HOOKS) $(PART_CONFIG))
+$(PART_WORK)/stamps/floorplan: $(PART_WORK)/synth.v $(PART_SRAM_LEFS) part-force
+	$(call part_stamp,$@,$(PART_WORK)/synth.v $(PART_RESULTS)/1_synth.sdc $(PART_FLOORPLAN_HOOKS) $(PART_CONFIG) $(PART_SRAM_LEFS))
 
 $(PART_WORK)/floorplan.odb: $(PART_WORK)/stamps/floorplan
 	$(call part_orfs,$(PART_WORK)) do-floorplan

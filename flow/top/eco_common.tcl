@@ -73,7 +73,8 @@ proc eco_extract {tag} {
   if {![regexp -line {^\*C_UNIT\s+1\s+PF\s*$} $text]} {
     error "no *C_UNIT 1 PF line in $nominal"
   }
-  foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach {corner scale} {slow 1.12 fast 0.88 kit 1.12} {
+    if {$corner ni $::env(CORNERS)} continue
     set copy $::eco_results/5_4_eco_${tag}_$corner.spef
     set file [open $copy w]
     puts -nonewline $file [regsub -line {^\*C_UNIT\s+1\s+PF\s*$} $text "*C_UNIT $scale PF"]
@@ -84,8 +85,24 @@ proc eco_extract {tag} {
   file delete $nominal
 }
 
+# The repair and check sessions also load a third corner, kit: the slow corner with the kit's
+# own standard-cell Liberty (a later revision, 0.1.4, than the flow platform's 0.1.3, which the
+# flow and sign-off read; see runs/liberty_revision.rst). Its setup is repaired with the slow
+# corner's, by sizing only, and reported beside it.
+proc eco_has_kit {} {
+  return [expr {"kit" in $::env(CORNERS)}]
+}
+
 # worst setup slack at slow and hold slack at fast, in ns
 proc eco_worst_slacks {} {
   return [list [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+}
+
+# worst setup slack at the kit corner in ns, or the slow corner's where it is not loaded
+proc eco_kit_setup {} {
+  if {![eco_has_kit]} {
+    return [lindex [eco_worst_slacks] 0]
+  }
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene kit] max]]
 }

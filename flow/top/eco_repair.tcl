@@ -5,9 +5,15 @@ source [file join [file dirname [info script]] eco_common.tcl]
 
 eco_extract before
 lassign [eco_worst_slacks] setup hold
-puts [format "eco before: setup slow %.3f ns, hold fast %.3f ns" $setup $hold]
+set kit_setup [eco_kit_setup]
+puts [format "eco before: setup slow %.3f ns, hold fast %.3f ns, setup with the kit's Liberty %.3f ns" \
+  $setup $hold $kit_setup]
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
   > $::eco_reports/5_4_eco_before.rpt
+if {[eco_has_kit]} {
+  report_checks -path_delay max -corner kit -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    > $::eco_reports/5_4_eco_before_kit.rpt
+}
 
 set block [ord::get_db_block]
 set masters {}
@@ -20,7 +26,7 @@ foreach inst [$block getInsts] {
 # swaps would change the connections that the next session replays.
 # Sizing calls back into the global router, which crashes in swapMaster unless its
 # incremental mode has been started.
-if {$setup < $::eco_setup_margin} {
+if {min($setup, $kit_setup) < $::eco_setup_margin} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::eco_setup_margin -sequence "sizeup" -verbose
 }
@@ -63,4 +69,5 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
 close $file
 file rename -force $::eco_edits.new $::eco_edits
 lassign [eco_worst_slacks] setup hold
-puts [format "eco repaired: %d edits; setup slow %.3f ns, hold fast %.3f ns on the old wires" $edits $setup $hold]
+puts [format "eco repaired: %d edits; setup slow %.3f ns, hold fast %.3f ns, setup with the kit's Liberty %.3f ns on the old wires" \
+  $edits $setup $hold [eco_kit_setup]]

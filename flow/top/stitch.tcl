@@ -61,6 +61,16 @@ proc retiming_flop {name clock_net point} {
   return $flop
 }
 
+# a point just outside the partition edge at one of its pins, offset dbu outward
+set drive_offset [ord::microns_to_dbu 4]
+proc partition_pin_point {iterm offset} {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { error "no location for the partition pin [$iterm getName]" }
+  set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - $offset : [$box xMax] + $offset}]
+  return [list $x $y]
+}
+
 proc near_port {name} {
   upvar core core row_height row_height block block
   lassign [port_point $name] x y
@@ -227,7 +237,18 @@ foreach port $::env(TOP_SCAN_IN_RETIME) {
   set net [odb::dbNet_create $block scan_retime_in${port}_q]
   [$flop findITerm D] connect $in_net
   [$flop findITerm Q] connect $net
-  $pin connect $net
+
+  # The flop sits at the port, a long wire away from the partition. The partition's budget
+  # drives its scan_in with a buf_4 at the pin, and its first cell there is a hold delay cell,
+  # whose delay grows steeply with the input slew: driven over the long wire (0.65 ns of slew
+  # at the slow corner) the partition's side took 0.29 ns more than its sign-off. So the pin
+  # gets a buf_4 of its own just outside the partition, kept by dont_touch through repair.
+  set buffer [new_cell sg13g2_buf_4 scan_retime_in${port}_drive [partition_pin_point $pin $drive_offset]]
+  $buffer setDoNotTouch 1
+  set pin_net [odb::dbNet_create $block scan_retime_in${port}_pin]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $pin_net
+  $pin connect $pin_net
   lappend retiming [$flop getName]
 }
 close $report

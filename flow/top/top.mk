@@ -66,13 +66,17 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/stamps/r
 # repair on a fresh extraction, routing of the edits, and a report on a second extraction.
 # Each output is removed first and must exist afterwards.
 TOP_ECO_EDITS := $(TOP_RESULTS)/5_4_eco_edits.txt
+# The repair and check sessions add the corner kit: the slow corner with the kit's own
+# standard-cell Liberty, a later revision than the flow platform's (flow/top/eco_common.tcl).
+TOP_ECO_KIT = CORNERS="slow fast kit" \
+  KIT_LIB_FILES="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(abspath $(TOP_PART_VIEWS))/lfsu_part_slow.lib"
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_WORK)/stamps/eco.sha256
 	rm -f $@ $(TOP_ECO_EDITS)
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair $(TOP_ECO_KIT)
 	test -f $(TOP_ECO_EDITS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	test -f $@
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check || { rm -f $@; exit 1; }
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check $(TOP_ECO_KIT) || { rm -f $@; exit 1; }
 	$(TOP_ORFS) do-5_route.sdc
 
 # The partition's GDS comes with its views and is merged as the cell of all four instances.
