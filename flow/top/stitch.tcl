@@ -242,9 +242,10 @@ foreach port $::env(TOP_SCAN_IN_RETIME) {
   # drives its scan_in with a buf_4 at the pin, and its first cell there is a hold delay cell,
   # whose delay grows steeply with the input slew: driven over the long wire (0.65 ns of slew
   # at the slow corner) the partition's side took 0.29 ns more than its sign-off. So the pin
-  # gets a buf_4 of its own just outside the partition, kept by dont_touch through repair.
+  # gets a buf_4 of its own just outside the partition. It carries no dont_touch, which would
+  # stop the antenna diode and the repair of the wire ahead of it (ODB-0369, ODB-0373); repair
+  # removes buffers only on failing setup paths, and this one has over 4 ns to spare.
   set buffer [new_cell sg13g2_buf_4 scan_retime_in${port}_drive [partition_pin_point $pin $drive_offset]]
-  $buffer setDoNotTouch 1
   set pin_net [odb::dbNet_create $block scan_retime_in${port}_pin]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $pin_net
