@@ -43,13 +43,32 @@ add_pdn_stripe -grid top -layer TopMetal1 -width 5.0 -pitch 75.6 -offset 20.0 -e
 add_pdn_stripe -grid top -layer TopMetal2 -width 5.0 -pitch 75.6 -offset 20.0 -extend_to_boundary
 
 # The columns' Metal1 rails end at the partitions, up to 77 um past the last periodic strap, and a
-# clock buffer there dropped 29 mV. A strap pair at each inner column edge feeds those ends.
+# clock buffer there dropped 29 mV. A strap pair at each inner column edge feeds those ends. Both
+# straps of a pair must lie over the column's rows, which the halo keeps back from the partitions,
+# or the strap gets no via to the rails: with the pair placed from the partition edge alone, the
+# east pair's VDD strap fell 4 um short of the rows and a clock leaf buffer there dropped 21.6 mV.
+# The offset is the first strap's centre line; each strap is 5 um wide, 3 um apart.
 set core_x [[$block getCoreArea] xMin]
 set cluster_west [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "lfsu_part" ? [[$inst getBBox] xMin] : 1e12}}]]
 set cluster_east [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "lfsu_part" ? [[$inst getBBox] xMax] : -1e12}}]]
-foreach center [list [expr {$cluster_west - [ord::microns_to_dbu 17.0]}] [expr {$cluster_east + [ord::microns_to_dbu 9.5]}]] {
+set west_rows_end -1
+set east_rows_start -1
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $cluster_west && [$box xMax] > $west_rows_end} { set west_rows_end [$box xMax] }
+  if {[$box xMin] >= $cluster_east && ($east_rows_start < 0 || [$box xMin] < $east_rows_start)} {
+    set east_rows_start [$box xMin]
+  }
+}
+if {$west_rows_end < 0 || $east_rows_start < 0} { error "pdn: no column rows beside the partitions" }
+set inset [ord::microns_to_dbu 1.0]
+set half [ord::microns_to_dbu 2.5]
+set pair [ord::microns_to_dbu 8.0]
+set centers [list [expr {$west_rows_end - $inset - $half - $pair}] [expr {$east_rows_start + $inset + $half}]]
+puts "pdn: inner column strap pairs from [ord::dbu_to_microns [lindex $centers 0]] and [ord::dbu_to_microns [lindex $centers 1]] um, rows end at [ord::dbu_to_microns $west_rows_end] and start at [ord::dbu_to_microns $east_rows_start] um"
+foreach center $centers {
   add_pdn_stripe -grid top -layer TopMetal1 -width 5.0 -spacing 3.0 -pitch 100.0 -number_of_straps 1 \
     -offset [ord::dbu_to_microns [expr {$center - $core_x}]] -starts_with POWER -extend_to_boundary
 }
