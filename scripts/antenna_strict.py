@@ -43,6 +43,8 @@ def main():
     if len(sys.argv) != 4:
         sys.exit(__doc__.strip().splitlines()[-1])
     gds, topcell, out = sys.argv[1:]
+    # klayout reads relative paths from the GDS's folder, so every path is made absolute
+    gds, out = os.path.abspath(gds), os.path.abspath(out)
     if not os.path.isfile(gds):
         sys.exit(f"antenna_strict: GDS {gds} not found")
     os.makedirs(out, exist_ok=True)
