@@ -128,6 +128,31 @@ Bench runs are runs of the ``lfsu_top`` testbench, named by their ``test`` argum
      - medium
      - The views give each output pin its driver's limit, which the top's repair and sign-off then hold.
      - Sign-off ``electrical`` check of the top in the release record
+   * - 23
+     - The top's retiming flops of ``scan_in`` sit at the top's ports and drove the pins of ``u_part2`` and ``u_part3`` over a long wire, with 0.65 ns of slew at slow, where the budget assumes a ``sg13g2_buf_4`` at the pin. The partition's first cell there is a hold delay cell, 0.29 ns slower with that slew, and its side of the budget missed by 0.103 ns.
+     - medium
+     - Each retimed ``scan_in`` pin gets a ``sg13g2_buf_4`` at the partition edge.
+     - ``make budget-report`` in ``runs/release_1_1.rst``
+   * - 24
+     - The partition's outputs hold 0.084 to 0.090 ns less in flat timing than in the partition's own sign-off, from the early derate on the top's tree up to the partition's clock pin, the real load and the clock's real slew, so ``scan_out[0]`` missed its hold promise by up to 0.046 ns in flat timing.
+     - medium
+     - The partition's hold repair holds its outputs 0.10 ns past the promise; sign-off keeps the promise of 0.20 ns.
+     - ``make budget-report`` in ``runs/release_1_1.rst``, specification section Hold budget at the partition ports
+   * - 25
+     - Three SRAM data inputs read antenna ratios of 215.1 to 220.6 in the stricter antenna deck, where the flow read 176.4 to 196.3: the deck divides by the SRAM's drawn gate, smaller than the LEF's gate area, and adds the SRAM's own Metal2.
+     - medium
+     - The partition's flow reads run-time copies of the SRAM LEFs with gate areas scaled by 0.8, and ``make antenna-strict`` runs the deck in ``make signoff``.
+     - ``make antenna-strict`` in ``runs/release_1_1.rst``
+   * - 26
+     - With the kit's later standard-cell Liberty (0.1.4), flat setup missed by 0.032 ns on three top endpoints, since the repair stages read only the platform's 0.1.3.
+     - low
+     - The top's ECO repairs setup at a third corner with the kit's Liberty as well, by sizing. It met on one build (+0.157 ns) and missed on the release build (−0.099 ns), so the item stays open.
+     - ``make flat-timing-kit`` in ``runs/release_1_1.rst``
+   * - 27
+     - The strap pair at each inner column edge was placed from the partition edge, and one strap of each pair lay outside the columns' rows, with no via to the rails. A clock leaf buffer at the east column edge dropped 21.6 mV, 1.80% against the top's 1.5%.
+     - medium
+     - The pairs are placed from the rows' ends.
+     - ``make flat-ir`` in ``runs/release_1_1.rst``
 
 SRAM figures were also corrected in the review.
 The clock to output is about 6.6 ns for the banks and 6.4 ns for the map SRAM at the slow corner, and the SRAM inputs need up to about 1.07 ns of hold there.

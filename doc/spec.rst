@@ -693,6 +693,18 @@ The input figure is sized from that skew, and the output figure from the few top
 The same budgets hold for the nearest and the farthest instance, since the figures above are the worst over all four.
 ``make check-clock-skew`` compares every port path with them at both corners.
 
+The partition's own sign-off times an output from the partition's clock pin, with the constraints' driving cell on the clock and 20 fF on the output.
+Flat timing of the release 1.0 build (clean run of ``f7f70bf``) read the same ``scan_out[0]`` path 0.084 to 0.090 ns earlier against the budget in the four instances, and ``make budget-report`` found the partition's side short by up to 0.046 ns.
+The difference is made of the early derate on the top's tree up to the partition's clock pin (0.044 ns of 0.88 ns at the fast corner), 0.010 ns from the real load (13 fF at the nearest receiver), and about 0.03 ns that was not split further: the clock's real slew at that pin against the constraints' driver, and the constraints' reference register against the budget report's mean of early and late arrivals, both bear on it.
+The partition's flow therefore repairs the hold of its outputs against the promise plus a flow allowance of 0.10 ns (``part_hold_output_flow_allowance`` in the same file), and then sets the constraint back to the promise.
+Sign-off and the cross-level checks read only the promise of 0.20 ns.
+
+At the slow corner the top's retiming flops of ``scan_in`` sit at the top's ports, a long wire away from the partitions that they feed (``u_part2`` and ``u_part3``).
+Over that wire the slew at the partition's first cell was 0.65 ns, where the budget's ``sg13g2_buf_4`` gives 0.04 ns, and that first cell is a hold delay cell whose delay grows steeply with its input slew (0.913 against 0.623 ns).
+The partition's side of ``scan_in`` then took 0.103 ns more than its budget.
+Each of these pins is now driven by a ``sg13g2_buf_4`` placed 4 um outside the partition edge, so that the drive is the one that the budget assumes.
+The other partition inputs see slews up to 1.37 ns at the slow corner, but their partition side has at least 0.70 ns to spare (``make budget-report``), so their drive was left to the top's repair.
+
 Top outline
 -----------
 
@@ -793,6 +805,7 @@ The tie cells account for 15,593 of them, one for the reset pin of every flop th
 Without them the engine has 77,296 cells, within 3% of the estimate.
 The planned size of the engine is therefore about 93,000 placed cells, of which about 15,600 are tie cells.
 Nothing was added or removed to move the count.
+In release 1.1 (clean run of ``6b50890``, ``make cell-count``) the partition has 18,592 placed cells, with the delay cells of its output hold allowance, and the top 18,533, so the engine has 92,901.
 
 RTL freeze
 ==========

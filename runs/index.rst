@@ -21,6 +21,8 @@ run                         stage reached      WNS (ns)    TNS (ns)  hold    ove
 `closure_trial`_ E top      30 passed          +0.155      0         +0.033  0         0      cells 417,359
 `release_1_0`_ part         SIGNOFF PASS       +0.134      0         +0.043  0         0      cells 308,067
 `release_1_0`_ top          SIGNOFF PASS       +0.106      0         +0.031  0         0      cells 418,656
+`release_1_1`_ part         SIGNOFF PASS       +0.134      0         +0.045  0         0      cells 308,116
+`release_1_1`_ top          SIGNOFF PASS       +0.062      0         +0.065  0         0      cells 418,495
 ==========================  =================  ==========  ========  ======  ========  =====  ================
 
 Slack is at the slow corner with ideal clocks, 5% derates and 0.25 ns setup
@@ -36,6 +38,7 @@ under any more; the row was removed.
 The ``liberty_revision`` row is flat timing of run D's sign-off outputs with
 the kit's later standard-cell Liberty (0.1.4) in place of the platform's.
 
+.. _release_1_1: release_1_1.rst
 .. _part_place_trial: part_place_trial.rst
 .. _part_route_first: part_route_first.rst
 .. _part_signoff: part_signoff.rst

@@ -147,8 +147,11 @@ The top's own VDD drop is now 12.86 mV at most, against 28.79 mV in the trial bu
 The two budget rows that miss are scan ports.
 On ``scan_in`` in ``u_part2`` the partition's path to its first scan flop takes 0.103 ns more than the 2.25 ns left to it, with the top's real driver in place of the budget's ``buf_4``, while the flat slack is +4.70 ns.
 On ``scan_out[0]`` the output changes up to 0.046 ns before the partition's hold promise of 0.20 ns, with the top's real load in place of the budget's 20 fF, in all four instances, while the flat hold slack is at least +0.23 ns.
-The net over 220 in the stricter antenna deck appears in ``u_part1`` alone, so it holds top wiring and a gate inside the partition (at 877.0, 996.0 um).
-Its mend would change the released layout, so it stays open.
+The net over 220 in the stricter antenna deck was read here as a net of ``u_part1`` alone, with top wiring and a gate inside the partition (at 877.0, 996.0 um).
+That reading was wrong: the deck reports in the cell where it finds a gate, and the three nets over 215 lie inside the partition's own cell, the same in all four instances, at partition coordinates (876.7, 996.0), (947.4, 222.4) and (1149.7, 222.4).
+They are data inputs of SRAMs (``u_bank_p0e1`` ``A_DIN[7]``, ``u_bank_p1e1`` ``A_DIN[11]`` and ``A_DIN[16]``), whose ratios the flow read as 190.0, 176.4 and 196.3; the next release record gives the cause and the mend.
+Only the net at 201.2 is a top net.
+The mend would change the released layout, so it stayed open in this release.
 
 The release bars refused nothing at either level.
 A release run leaves out the kit's extra DRC rules for a level of over 10,000 cells, so they ran in runs of their own, as listed above.
