@@ -33,7 +33,7 @@ VIEWS_SDC_lfsu_top := flow/top/constraints/func.sdc
 # partition
 VIEWS_PART := $(VIEWS_OUT)/lfsu_part
 VIEWS_PART_SOURCED := $(addprefix $(VIEWS_PART)/,flow.sdc $(notdir $(wildcard flow/part/constraints/*.tcl)))
-VIEWS_PART_FILES := $(addprefix $(VIEWS_PART)/lfsu_part,.gds .lef .v _func.sdc _shift.sdc \
+VIEWS_PART_FILES := $(addprefix $(VIEWS_PART)/lfsu_part,.gds .lef .v _func.sdc _shift.sdc _antenna.txt \
   $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef)) $(VIEWS_PART_SOURCED)
 
 $(VIEWS_PART)/lfsu_part.gds: $(PART_WORK)/final.odb
@@ -43,6 +43,11 @@ $(VIEWS_PART)/lfsu_part.gds: $(PART_WORK)/final.odb
 # The partition's abstract is the one that the top was built with, written from its final
 # database by the partition's own view rule.
 $(VIEWS_PART)/lfsu_part.lef: $(PART_VIEWS)/lfsu_part.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The input pins' antenna table that the top's antenna repair read (scripts/partition_antenna_table.py).
+$(VIEWS_PART)/lfsu_part_antenna.txt: $(PART_VIEWS)/lfsu_part_antenna.txt
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -149,7 +149,13 @@ $(PART_VIEWS)/lfsu_part.lef: $(PART_WORK)/final.odb flow/part/abstract.tcl
 	cp $(PART_RESULTS)/6_final.v $(PART_VIEWS)/lfsu_part.v
 	cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/lfsu_part.gds
 
-part-views: $(PART_VIEWS)/lfsu_part.lef
+# antenna table of the input pins for the top's antenna repair (scripts/partition_antenna_table.py)
+$(PART_VIEWS)/lfsu_part_antenna.txt: $(PART_WORK)/final.odb scripts/partition_antenna_table.py
+	@mkdir -p $(PART_VIEWS)
+	openroad -python -no_init -exit scripts/partition_antenna_table.py $< $@.new
+	mv $@.new $@
+
+part-views: $(PART_VIEWS)/lfsu_part.lef $(PART_VIEWS)/lfsu_part_antenna.txt
 
 # everything from a clean checkout through GDS and views
 part-final: part-views

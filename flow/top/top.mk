@@ -5,21 +5,31 @@ TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/lfsu_top/base
 TOP_PART_VIEWS ?= build/part/views
 TOP_PART_GDS ?= build/part/results/ihp-sg13g2/lfsu_part/base/6_final.gds
 TOP_RTL ?= $(addprefix rtl/,$(TOP_RTL_FILES))
+TOP_PART_ANTENNA ?= $(TOP_PART_VIEWS)/lfsu_part_antenna.txt
 
 TOP_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) NUM_CORES=8 \
-  TOP_PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) TOP_PART_GDS=$(abspath $(TOP_PART_GDS)) TOP_RTL="$(abspath $(TOP_RTL))"
+  TOP_PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) TOP_PART_GDS=$(abspath $(TOP_PART_GDS)) TOP_RTL="$(abspath $(TOP_RTL))" \
+  TOP_PART_ANTENNA=$(abspath $(TOP_PART_ANTENNA))
 
 TOP_PART_FILES = $(addprefix $(TOP_PART_VIEWS)/,lfsu_part.lef lfsu_part_slow.lib lfsu_part_typ.lib lfsu_part_fast.lib)
 top_synth_inputs = flow/top/config.mk flow/top/rtl.mk flow/top/constraints/func.sdc $(TOP_RTL) $(TOP_PART_FILES)
 top_floorplan_inputs = flow/top/config.mk $(addprefix flow/top/, scan.tcl \
   outline.tcl tracks.tcl fastroute.tcl pins.tcl partitions.tcl guides.tcl rows.tcl pdn.tcl)
 top_place_inputs = flow/top/config.mk flow/top/keepout.tcl flow/top/stitch.tcl flow/top/place.tcl
-top_cts_inputs = flow/top/config.mk flow/top/release_guides.tcl flow/top/clock_regions.tcl flow/top/clock_gates.tcl flow/top/clock_balance.tcl flow/top/hold_mend.tcl flow/top/cts.tcl flow/top/constraints/flow.sdc flow/top/constraints/func.sdc
-top_grt_inputs = flow/top/config.mk flow/top/antennas.tcl flow/top/fastroute.tcl flow/top/global_route.tcl
+top_cts_inputs = flow/top/config.mk flow/top/top.mk flow/top/release_guides.tcl flow/top/clock_regions.tcl flow/top/clock_gates.tcl flow/top/clock_balance.tcl flow/top/hold_mend.tcl flow/top/cts.tcl flow/top/constraints/flow.sdc flow/top/constraints/func.sdc
+top_grt_inputs = flow/top/config.mk flow/top/top.mk flow/top/antennas.tcl flow/top/fastroute.tcl flow/top/global_route.tcl \
+  $(TOP_PART_ANTENNA)
 top_route_inputs = flow/top/config.mk
-top_eco_inputs = flow/top/config.mk flow/top/eco_common.tcl flow/top/eco_repair.tcl flow/top/eco_route.tcl flow/top/eco_check.tcl
+top_eco_inputs = flow/top/config.mk flow/top/top.mk flow/top/eco_common.tcl flow/top/eco_repair.tcl flow/top/eco_route.tcl flow/top/eco_check.tcl
 top_gds_inputs = flow/top/config.mk $(TOP_PART_GDS)
+
+# The timing repair of the tree and global-route stages, and the ECO's repair and check sessions,
+# add the corner kit: the slow corner with the kit's own standard-cell Liberty, a later revision
+# than the flow platform's, which reads register reads of u_regs about 0.16 ns slower
+# (flow/top/eco_common.tcl). Sizing alone in the ECO could not reach it on the build of 6b50890.
+TOP_KIT = CORNERS="slow fast kit" \
+  KIT_LIB_FILES="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(abspath $(TOP_PART_VIEWS))/lfsu_part_slow.lib"
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-clean top-force
 
@@ -41,6 +51,7 @@ $(TOP_WORK)/stamps/%.sha256: top-force
 
 # the partition views come from its own flow
 $(TOP_WORK)/stamps/synth.sha256: $(TOP_PART_VIEWS)/lfsu_part.lef
+$(TOP_WORK)/stamps/grt.sha256: $(TOP_PART_ANTENNA)
 
 $(TOP_WORK)/synth.v: $(TOP_WORK)/stamps/synth.sha256
 	$(TOP_ORFS) clean_synth
@@ -54,10 +65,10 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/stamps/pl
 	$(TOP_ORFS) do-place
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/stamps/cts.sha256
-	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) do-cts $(TOP_KIT)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/stamps/grt.sha256
-	$(TOP_ORFS) do-grt
+	$(TOP_ORFS) do-grt $(TOP_KIT)
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/stamps/route.sha256
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
@@ -66,17 +77,13 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/stamps/r
 # repair on a fresh extraction, routing of the edits, and a report on a second extraction.
 # Each output is removed first and must exist afterwards.
 TOP_ECO_EDITS := $(TOP_RESULTS)/5_4_eco_edits.txt
-# The repair and check sessions add the corner kit: the slow corner with the kit's own
-# standard-cell Liberty, a later revision than the flow platform's (flow/top/eco_common.tcl).
-TOP_ECO_KIT = CORNERS="slow fast kit" \
-  KIT_LIB_FILES="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(abspath $(TOP_PART_VIEWS))/lfsu_part_slow.lib"
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_WORK)/stamps/eco.sha256
 	rm -f $@ $(TOP_ECO_EDITS)
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair $(TOP_ECO_KIT)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair $(TOP_KIT)
 	test -f $(TOP_ECO_EDITS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	test -f $@
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check $(TOP_ECO_KIT) || { rm -f $@; exit 1; }
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check $(TOP_KIT) || { rm -f $@; exit 1; }
 	$(TOP_ORFS) do-5_route.sdc
 
 # The partition's GDS comes with its views and is merged as the cell of all four instances.

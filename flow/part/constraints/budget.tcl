@@ -16,7 +16,9 @@ set part_hold_output_hold 0.20
 # pin, with the constraints' 20 fF load and its driving cell on the clock. In flat timing of the
 # release build the same scan_out[0] path changed 0.084 to 0.090 ns earlier against the budget:
 # 0.044 ns of early derate on the top's 0.88 ns of tree up to the partition's clock pin at the
-# fast corner, about 0.03 ns from the clock's real slew at that pin against the constraints'
-# driver, and 0.010 ns from the real load (13 fF on the nearest receiver). See the
-# specification, section Sizes and margins, Hold budget at the partition ports.
+# fast corner, 0.010 ns from the real load (13 fF on the nearest receiver), and about 0.03 ns
+# that was not split further (the clock's real slew at that pin against the constraints'
+# driver, and the constraints' reference register against the budget report's mean of early
+# and late arrivals, both bear on it; neither was measured alone). See the specification,
+# section Sizes and margins, Hold budget at the partition ports.
 set part_hold_output_flow_allowance 0.10
