@@ -44,7 +44,7 @@ signoff-top: build/stamps/signoff_top
 signoff:
 	@status=0; \
 	$(MAKE) -k -j 2 signoff-part top-final || status=1; \
-	$(MAKE) -k signoff-top check-floorplan checks flat-checks flat-timing-kit antenna-strict || status=1; \
+	$(MAKE) -k signoff-top check-floorplan checks flat-checks flat-timing-kit flat-timing-shift antenna-strict || status=1; \
 	exit $$status
 
 ci:

@@ -1,4 +1,4 @@
-.PHONY: flat-timing flat-timing-kit budget-report flat-ir check-top-floorplan check-clock-skew flat-views flat-checks
+.PHONY: flat-timing flat-timing-kit flat-timing-shift budget-report flat-ir check-top-floorplan check-clock-skew flat-views flat-checks
 
 FLAT_OUT := build/flat
 FLAT_THREADS := 4
@@ -77,7 +77,7 @@ flat-views:
 	done
 
 ifeq ($(FLAT_STAGE),placed)
-flat-timing flat-timing-kit budget-report check-clock-skew: flat-views
+flat-timing flat-timing-kit flat-timing-shift budget-report check-clock-skew: flat-views
 endif
 
 flat-timing:
@@ -96,6 +96,17 @@ flat-timing-kit:
 	for corner in slow fast; do \
 	  $(call flat_sta,flat_timing,$(FLAT_CLOCKS),$(FLAT_OUT)/kit,kit) || status=1; \
 	  $(call flat_show,flat_timing,$(FLAT_OUT)/kit/flat_timing_$$corner.log); \
+	done; \
+	exit $$status
+
+# the same check in the shift mode (scan enable and test mode held high, 40 ns clocks)
+flat-timing-shift: FLAT_SDC = flow/top/constraints/shift.sdc
+flat-timing-shift:
+	@mkdir -p $(FLAT_OUT)/shift
+	@status=0; \
+	for corner in slow fast; do \
+	  $(call flat_sta,flat_timing,$(FLAT_CLOCKS),$(FLAT_OUT)/shift) || status=1; \
+	  $(call flat_show,flat_timing,$(FLAT_OUT)/shift/flat_timing_$$corner.log); \
 	done; \
 	exit $$status
 

@@ -116,3 +116,73 @@ if {![regexp "cell\\s*\\(\"?$level\"?\\)" $text] || $arcs == 0} {
   error "views: $liberty has no cell $level or no timing arcs"
 }
 puts "views: $liberty, $arcs timing groups"
+
+# write_timing_model leaves out the drivers' capacitance limits, so an integrator's repair would
+# not see them. Each output pin of the view gets the limit of the cell pin that drives it: a
+# standard cell's from the kit's Liberty of this corner (its pin's own limit, else the library's
+# default), a partition output's from the partition's view.
+proc liberty_text {path} {
+  set file [open [require $path]]
+  set text [read $file]
+  close $file
+  return $text
+}
+set cell_text [liberty_text $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib]
+if {![regexp {default_max_capacitance\s*:\s*([0-9.]+)} $cell_text -> default_limit]} {
+  error "views: no default_max_capacitance in the standard-cell Liberty"
+}
+set part_text [expr {$level eq "lfsu_top" ? [liberty_text $::env(VIEWS_PART_LIB)] : ""}]
+
+# the text of one cell's or one pin's group: from its opening line to the next group of its kind
+proc group_text {text opening next} {
+  set start [string first $opening $text]
+  if {$start < 0} { return "" }
+  set end [string first $next $text [expr {$start + [string length $opening]}]]
+  if {$end < 0} { set end [string length $text] }
+  return [string range $text $start $end]
+}
+
+proc driver_limit {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {$master eq "lfsu_part"} {
+    set group [group_text $::part_text "pin(\"$pin\")" "pin("]
+    if {$group eq ""} { error "views: pin $pin not found in $::env(VIEWS_PART_LIB)" }
+    if {![regexp {max_capacitance\s*:\s*([0-9.]+)} $group -> limit]} {
+      error "views: partition output $pin has no max_capacitance in $::env(VIEWS_PART_LIB)"
+    }
+    return $limit
+  }
+  set cell [group_text $::cell_text "cell (\"$master\")" "\n  cell ("]
+  if {$cell eq ""} { set cell [group_text $::cell_text "cell ($master)" "\n  cell ("] }
+  if {$cell eq ""} { error "views: cell $master not found in the standard-cell Liberty" }
+  set group [group_text $cell "pin (\"$pin\")" "pin ("]
+  if {$group eq ""} { set group [group_text $cell "pin ($pin)" "pin ("] }
+  if {$group eq ""} { error "views: pin $pin of $master not found in the standard-cell Liberty" }
+  if {[regexp {max_capacitance\s*:\s*([0-9.]+)} $group -> limit]} { return $limit }
+  return $::default_limit
+}
+
+set patched 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { error "views: output $name has no net" }
+  set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+  if {[llength $drivers] != 1} { error "views: output $name has [llength $drivers] drivers" }
+  set limit [driver_limit [lindex $drivers 0]]
+  set pattern "pin(\"$name\") \{\n      direction : output;\n"
+  set at [string first $pattern $text]
+  if {$at < 0} { error "views: output pin $name not found in $liberty" }
+  set insert [expr {$at + [string length $pattern]}]
+  set text "[string range $text 0 [expr {$insert - 1}]]      max_capacitance : $limit;\n[string range $text $insert end]"
+  incr patched
+}
+set outputs [llength [lmap bterm [$block getBTerms] { expr {[$bterm getIoType] eq "OUTPUT" ? 1 : [continue]} }]]
+if {$patched != $outputs} { error "views: $patched of $outputs outputs given a capacitance limit" }
+set file [open $liberty w]
+puts -nonewline $file $text
+close $file
+puts "views: $liberty, $patched output pins given their driver's capacitance limit"

@@ -139,21 +139,28 @@ part-abstract-cts: $(PART_WORK)/abstract_cts/lfsu_part.lef
 # views of the routed partition for the top, one corner a session
 PART_VIEWS = $(PART_WORK)/views
 
-$(PART_VIEWS)/lfsu_part.lef: $(PART_WORK)/final.odb flow/part/abstract.tcl
+# The abstract gets the input pins' antenna areas, from a table of the routed partition
+# (scripts/partition_antenna_table.py, scripts/partition_antenna_lef.py), so that the top's antenna
+# repair and sign-off's antenna check judge the top's wires into them.
+$(PART_VIEWS)/lfsu_part.lef: $(PART_WORK)/final.odb flow/part/abstract.tcl scripts/partition_antenna_table.py \
+    scripts/partition_antenna_lef.py
 	@mkdir -p $(PART_VIEWS)
+	rm -f $@ $(PART_VIEWS)/lfsu_part_antenna.txt
 	for corner in slow typ fast; do \
 	  $(call part_orfs,$(PART_WORK)) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/part/abstract.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner PART_ODB=$(abspath $<) PART_SDC=$(abspath $(PART_RESULTS)/6_final.sdc) \
 	    PART_ABSTRACT_DIR=$(abspath $(PART_VIEWS)) PART_ROUTED=1 || exit 1; \
 	done
+	openroad -python -no_init -exit scripts/partition_antenna_table.py $< $(PART_VIEWS)/lfsu_part_antenna.txt.new \
+	  || { rm -f $@; exit 1; }
+	mv $(PART_VIEWS)/lfsu_part_antenna.txt.new $(PART_VIEWS)/lfsu_part_antenna.txt
+	python3 scripts/partition_antenna_lef.py $(PART_VIEWS)/lfsu_part_antenna.txt $@ $@.new || { rm -f $@; exit 1; }
+	mv $@.new $@
 	cp $(PART_RESULTS)/6_final.v $(PART_VIEWS)/lfsu_part.v
 	cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/lfsu_part.gds
 
-# antenna table of the input pins for the top's antenna repair (scripts/partition_antenna_table.py)
-$(PART_VIEWS)/lfsu_part_antenna.txt: $(PART_WORK)/final.odb scripts/partition_antenna_table.py
-	@mkdir -p $(PART_VIEWS)
-	openroad -python -no_init -exit scripts/partition_antenna_table.py $< $@.new
-	mv $@.new $@
+# the table comes with the abstract
+$(PART_VIEWS)/lfsu_part_antenna.txt: $(PART_VIEWS)/lfsu_part.lef ;
 
 part-views: $(PART_VIEWS)/lfsu_part.lef $(PART_VIEWS)/lfsu_part_antenna.txt
 

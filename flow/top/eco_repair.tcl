@@ -28,7 +28,99 @@ foreach inst [$block getInsts] {
 # incremental mode has been started.
 if {min($setup, $kit_setup) < $::eco_setup_margin} {
   global_route -start_incremental
+  set ::eco_incremental 1
   repair_timing -setup -setup_margin $::eco_setup_margin -sequence "sizeup" -verbose
+}
+
+# Sizing can stop where upsizing a path's slowest gate alone loads its weak driver more than it
+# gains: on the build of 31891d7 it stopped at -0.022 ns with the kit's Liberty on u_regs register
+# reads (RSZ-0062), where a sg13g2_nand2b_1 drove 0.14 pF with 1.3 ns of slew. Given its next drive
+# strength by hand (-0.038 ns), a second sizing pass then reached +0.124 ns. So, up to six times,
+# the slowest gate on the worst path, at whichever of slow and kit is worse, gets its next drive
+# strength and sizing runs again; a round is kept only where the worse of the two slacks rose,
+# and otherwise every cell is set back and that gate is not tried again.
+proc eco_min_setup {} {
+  return [expr {min([lindex [eco_worst_slacks] 0], [eco_kit_setup])}]
+}
+
+proc eco_stronger {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base drive]} { return "" }
+  set best ""
+  foreach cell [get_lib_cells -quiet */${base}_*] {
+    set name [get_name $cell]
+    if {[regexp "^${base}_(\[0-9\]+)\$" $name -> strength] && $strength > $drive
+        && ($best eq "" || $strength < [lindex $best 1])} {
+      set best [list $name $strength]
+    }
+  }
+  return [lindex $best 0]
+}
+
+proc eco_slowest_gate {tried} {
+  set corner [expr {[eco_kit_setup] < [lindex [eco_worst_slacks] 0] ? "kit" : "slow"}]
+  set path [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} { return "" }
+  set best ""
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      set master [get_property $inst ref_name]
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$name ni $tried && ![$db_inst isDoNotTouch]
+          && ![regexp {df|dll|dlh|lgcp|dlygate|antenna|tie} $master]
+          && [eco_stronger $master] ne ""} {
+        set delay [expr {$arrival - $previous}]
+        if {$best eq "" || $delay > [lindex $best 1]} {
+          set best [list $name $delay $master]
+        }
+      }
+    }
+    set previous $arrival
+  }
+  return $best
+}
+
+set tried {}
+for {set kick 1} {$kick <= 6 && [eco_min_setup] < $::eco_setup_margin} {incr kick} {
+  set gate [eco_slowest_gate $tried]
+  if {$gate eq ""} {
+    puts "eco: kick $kick: no gate on the worst path can be made stronger"
+    break
+  }
+  lassign $gate name delay master
+  lappend tried $name
+  set start [eco_min_setup]
+  set checkpoint {}
+  foreach inst [$block getInsts] {
+    dict set checkpoint [$inst getName] [[$inst getMaster] getName]
+  }
+  if {![info exists ::eco_incremental]} {
+    global_route -start_incremental
+    set ::eco_incremental 1
+  }
+  set stronger [eco_stronger $master]
+  replace_cell [get_cells $name] $stronger
+  repair_timing -setup -setup_margin $::eco_setup_margin -sequence "sizeup" -verbose
+  set end [eco_min_setup]
+  if {$end > $start + 0.001} {
+    puts [format "eco: kick %d: %s %s -> %s (%.3f ns on the worst path), worse setup %.3f -> %.3f ns, kept" \
+      $kick $name $master $stronger $delay $start $end]
+  } else {
+    set restored 0
+    foreach inst [$block getInsts] {
+      set was [dict get $checkpoint [$inst getName]]
+      if {[[$inst getMaster] getName] ne $was} {
+        replace_cell [get_cells [$inst getName]] $was
+        incr restored
+      }
+    }
+    puts [format "eco: kick %d: %s %s -> %s, worse setup %.3f -> %.3f ns, set back (%d cells)" \
+      $kick $name $master $stronger $start $end $restored]
+  }
 }
 
 set file [open $::eco_edits.new w]

@@ -191,6 +191,20 @@ for {set round 1} {$round <= 3} {incr round} {
   set violations [detailed_route_num_drvs]
   puts "eco: antenna round $round: detailed route ends with $violations violations"
 }
+# Where moving guides up leaves a violation, diodes, as the flow's routing stage places them:
+# repair_antennas and detailed routing, up to three times. On the build of 31891d7 the net of a
+# resized buffer (net4419, Metal4 at 281.5) kept its violation through all three rounds above,
+# since it had no long guide left to move.
+for {set round 1} {$round <= 3} {incr round} {
+  set count [check_antennas -report_file $::eco_reports/5_4_eco_antennas_diodes_$round.log]
+  if {$count == 0} {
+    break
+  }
+  repair_antennas
+  detailed_route {*}$drt_args
+  set violations [detailed_route_num_drvs]
+  puts "eco: diode round $round: $count antenna violations before, detailed route ends with $violations violations"
+}
 set antennas [check_antennas -report_file $::eco_reports/5_4_eco_antennas.log]
 puts "eco: $antennas antenna violations left"
 if {$violations > 0} {

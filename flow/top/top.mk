@@ -5,12 +5,10 @@ TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/lfsu_top/base
 TOP_PART_VIEWS ?= build/part/views
 TOP_PART_GDS ?= build/part/results/ihp-sg13g2/lfsu_part/base/6_final.gds
 TOP_RTL ?= $(addprefix rtl/,$(TOP_RTL_FILES))
-TOP_PART_ANTENNA ?= $(TOP_PART_VIEWS)/lfsu_part_antenna.txt
 
 TOP_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) NUM_CORES=8 \
-  TOP_PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) TOP_PART_GDS=$(abspath $(TOP_PART_GDS)) TOP_RTL="$(abspath $(TOP_RTL))" \
-  TOP_PART_ANTENNA=$(abspath $(TOP_PART_ANTENNA))
+  TOP_PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) TOP_PART_GDS=$(abspath $(TOP_PART_GDS)) TOP_RTL="$(abspath $(TOP_RTL))"
 
 TOP_PART_FILES = $(addprefix $(TOP_PART_VIEWS)/,lfsu_part.lef lfsu_part_slow.lib lfsu_part_typ.lib lfsu_part_fast.lib)
 top_synth_inputs = flow/top/config.mk flow/top/rtl.mk flow/top/constraints/func.sdc $(TOP_RTL) $(TOP_PART_FILES)
@@ -18,8 +16,7 @@ top_floorplan_inputs = flow/top/config.mk $(addprefix flow/top/, scan.tcl \
   outline.tcl tracks.tcl fastroute.tcl pins.tcl partitions.tcl guides.tcl rows.tcl pdn.tcl)
 top_place_inputs = flow/top/config.mk flow/top/keepout.tcl flow/top/stitch.tcl flow/top/place.tcl
 top_cts_inputs = flow/top/config.mk flow/top/top.mk flow/top/release_guides.tcl flow/top/clock_regions.tcl flow/top/clock_gates.tcl flow/top/clock_balance.tcl flow/top/hold_mend.tcl flow/top/cts.tcl flow/top/constraints/flow.sdc flow/top/constraints/func.sdc
-top_grt_inputs = flow/top/config.mk flow/top/top.mk flow/top/antennas.tcl flow/top/fastroute.tcl flow/top/global_route.tcl \
-  $(TOP_PART_ANTENNA)
+top_grt_inputs = flow/top/config.mk flow/top/top.mk flow/top/antennas.tcl flow/top/fastroute.tcl flow/top/global_route.tcl
 top_route_inputs = flow/top/config.mk
 top_eco_inputs = flow/top/config.mk flow/top/top.mk flow/top/eco_common.tcl flow/top/eco_repair.tcl flow/top/eco_route.tcl flow/top/eco_check.tcl
 top_gds_inputs = flow/top/config.mk $(TOP_PART_GDS)
@@ -51,7 +48,6 @@ $(TOP_WORK)/stamps/%.sha256: top-force
 
 # the partition views come from its own flow
 $(TOP_WORK)/stamps/synth.sha256: $(TOP_PART_VIEWS)/lfsu_part.lef
-$(TOP_WORK)/stamps/grt.sha256: $(TOP_PART_ANTENNA)
 
 $(TOP_WORK)/synth.v: $(TOP_WORK)/stamps/synth.sha256
 	$(TOP_ORFS) clean_synth
