@@ -146,13 +146,28 @@ Bench runs are runs of the ``lfsu_top`` testbench, named by their ``test`` argum
    * - 26
      - With the kit's later standard-cell Liberty (0.1.4), flat setup missed by 0.032 ns on three top endpoints, since the repair stages read only the platform's 0.1.3.
      - low
-     - The top's ECO repairs setup at a third corner with the kit's Liberty as well, by sizing. It met on one build (+0.157 ns) and missed on the release build (−0.099 ns), so the item stays open.
-     - ``make flat-timing-kit`` in ``runs/release_1_1.rst``
+     - The top's ECO repairs setup at a third corner with the kit's Liberty as well, by sizing. It met on one build (+0.157 ns) and missed on the release 1.1 build (−0.099 ns). Since release 1.2 the top's tree and global-route stages repair at that corner too, and the ECO gives a stalled worst path's slowest gate its next drive strength (row 29).
+     - ``make flat-timing-kit`` in ``runs/release_1_1.rst`` and ``runs/release_1_2.rst``
    * - 27
      - The strap pair at each inner column edge was placed from the partition edge, and one strap of each pair lay outside the columns' rows, with no via to the rails. A clock leaf buffer at the east column edge dropped 21.6 mV, 1.80% against the top's 1.5%.
      - medium
      - The pairs are placed from the rows' ends.
      - ``make flat-ir`` in ``runs/release_1_1.rst``
+   * - 28
+     - A top wire into a partition input reached a ratio of 239.7 in the stricter antenna deck: the partition's port diode and the top's diode beside the pin were joined only by Metal4, while a Metal3 run into the pin is judged without them. The partition's abstract stated no antenna areas, so neither the top's repair nor sign-off saw the net.
+     - high
+     - The partition's abstract states each input's antenna areas, from a table of the routed partition: the diode's area where it joins at the pin's layer, else a gate area scaled by what the partition's own metal leaves of the ratio. The top's antenna step stops if the abstract has none.
+     - ``make antenna-strict`` and the top's antenna checks in ``runs/release_1_2.rst``
+   * - 29
+     - The top ECO's sizing stopped on a worst path whose weak ``sg13g2_nand2b_1`` drove 0.139 pF with 1.3 ns of slew, since sizing up moves only a cell whose own delay it can shorten; the placement stages hold sizing to the same footprint.
+     - medium
+     - Where sizing stalls, the ECO gives the slowest gate on the worst path its next drive strength and sizes again, keeping the step only if the worst slack rises.
+     - ``make flat-timing-kit`` in ``runs/release_1_2.rst``
+   * - 30
+     - After the ECO's rerouting one net kept an antenna violation (Metal4 at 281.5) through three rounds of moving its guides up a layer.
+     - medium
+     - The ECO places diodes where a violation is left, and routes again, up to three rounds.
+     - The top's ECO log in ``runs/release_1_2.rst``
 
 SRAM figures were also corrected in the review.
 The clock to output is about 6.6 ns for the banks and 6.4 ns for the map SRAM at the slow corner, and the SRAM inputs need up to about 1.07 ns of hold there.

@@ -664,23 +664,29 @@ With it, paths at the top read about 0.2 ns slower at the slow corner.
      - 0.1.3
      - 0.1.4
    * - Setup, slow
-     - +0.109 ns
-     - −0.085 ns (9 endpoints, all in ``u_rowseq``)
+     - +0.260 ns
+     - +0.134 ns
+   * - Hold, slow
+     - +0.119 ns
+     - +0.086 ns
+   * - Setup, fast
+     - +2.460 ns
+     - +2.403 ns
    * - Hold, fast
      - +0.045 ns
-     - +0.025 ns
+     - +0.009 ns
 
-The figures are from the run record *Standard-cell Liberty revision*, on the build of ``d7aea65``.
+The figures are from ``make flat-timing`` and ``make flat-timing-kit`` in the release record *Release 1.2*.
+The top's repair stages keep setup non-negative with 0.1.4 as well; the partition is repaired with 0.1.3 only.
 The engine should be timed in the chip with the revision that the chip uses.
-With 0.1.4 this must be done flat, because the engine's Liberty models rest on 0.1.3 and do not show the internal paths that miss.
-Two upsized cells brought setup to +0.019 ns in a trial that was neither legalized nor extracted again, so the figure is an estimate.
+With 0.1.4 this must be done flat, because the engine's Liberty models rest on 0.1.3.
 
 Sign-off status
 ===============
 
-Both levels give SIGNOFF PASS on the clean run of ``f7f70bf`` and in their release runs (run record *Release 1.0*).
-Flat timing across both levels is met at both corners, with setup +0.106 ns and hold +0.114 ns at slow, and setup +2.456 ns and hold +0.045 ns at fast.
-The port budget report misses two scan port rows on the partition side while their flat slack is positive, and one net across a partition edge reads an antenna ratio of 220.6 in the stricter antenna deck. Both are listed in the release record.
+Both levels pass sign-off on the build of release 1.2, the top after its figures were recorded; the partition also passes its release run (run record *Release 1.2*).
+Flat timing across both levels is met at both corners, with setup +0.260 ns and hold +0.119 ns at slow, and setup +2.460 ns and hold +0.045 ns at fast, and in the shift mode.
+The port budget report meets every timed row, and no gate of the engine's GDS reads an antenna ratio over 200 in the stricter antenna deck.
 
 What was not checked
 ====================
@@ -689,15 +695,15 @@ The following were not checked, for the reasons given:
 
 * The kit's extra DRC rules ran once on each level's release GDS in a run of their own (run record *Release 1.0*). The top's run takes the partitions as black boxes.
 * Density rules were not checked at either level.
-* The stricter antenna deck of the kit's notes was run once on the top's GDS, which contains the partitions. One net reads 220.6 against the 220 that may stand (run record *Release 1.0*).
+* The stricter antenna deck of the kit's notes runs on the top's GDS, which contains the partitions, in ``make signoff``. No gate reads over 200 (run record *Release 1.2*).
 * The top's DRC and LVS take the partition as a checked black box, and each partition is checked at its own level. The complete layout has not been checked flat.
 * The abstract carries no antenna data, so a chip check on the abstract cannot see the chip's wires into the engine's input pins against the gates behind them. The top places no diodes at its own input pins for this, unlike the partition at its pins.
 * Hold between the top's and the partitions' port registers is checked against the partition's hold budget by ``make check-clock-skew``, which passes at both corners, and flat hold is met. The budget is derived in the hopkinton-lfsu specification, section Sizes and margins.
 * The IR drop of the two levels was summed, not solved in one grid. Dynamic voltage drop was not analysed, and sign-off's IR check does not judge current density.
-* Neither level was signed off with the kit's standard-cell Liberty 0.1.4, and the typical corner was compared but not timed with it.
+* Neither level was signed off with the kit's standard-cell Liberty 0.1.4; the engine was timed flat with it at slow and fast, and the typical corner was compared but not timed with it.
 * No test patterns were generated and no fault coverage is known. Capture cycles (``scan_en`` low with ``test_mode`` high) have no constraints of their own and were not timed as such. Only the shift through every chain was simulated.
 * The engine was not simulated at SPICE level, and no silicon exists.
-* The hand-off Liberty views carry no capacitance limit on their output pins. The views have not been placed in a chip. The slow Liberty model was compared with flat timing for setup, but not for hold, and the typical and fast models were not compared at all.
+* Each output pin of the hand-off Liberty views carries its driver's capacitance limit. The views have not been placed in a chip. The slow Liberty model was compared with flat timing for setup, but not for hold, and the typical and fast models were not compared at all.
 * No orientation other than R0 was built or checked.
 
 Partition lfsu_part
@@ -708,6 +714,7 @@ The partition is hardened in R0.
 Its 182 signal pins (126 inputs and 56 outputs) lie on the west edge in one band of about 202 um, alternately on Metal3 and Metal5 at 0.84 um on each layer.
 Its supply pins are TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um for each net.
 Its abstract obstructs Metal1 to Metal5 over the core and leaves the core margin open on the north, south and east sides, which the top closes with obstructions of its own.
+Its abstract states each input pin's antenna areas, from ``lfsu_part_antenna.txt`` beside it: where the partition's port diode joins the pin at or below the pin's layer, the diode's area; elsewhere a gate area reduced so that the top's metal is judged against what the partition's own metal leaves of the ratio of 200 (run record *Release 1.2*).
 
 All ports are on ``clk`` and registered next to their pins on both sides.
 In ``func`` the top keeps 5 ns of the period at every port, and the hold budgets are −0.35 ns at the inputs and −0.20 ns at the outputs (specification, section Hold budget at the partition ports).
@@ -716,5 +723,6 @@ The partition has four chains of 494, 494, 494 and 495 flops (run record *Partit
 
 ``build/views/lfsu_part`` holds the same kinds of view as the top's folder.
 Beside its mode constraints it also holds ``flow.sdc`` and ``budget.tcl``, which they source.
+It also holds the antenna table ``lfsu_part_antenna.txt``.
 
 .. include:: pins_lfsu_part.rst

@@ -806,6 +806,7 @@ Without them the engine has 77,296 cells, within 3% of the estimate.
 The planned size of the engine is therefore about 93,000 placed cells, of which about 15,600 are tie cells.
 Nothing was added or removed to move the count.
 In release 1.1 (clean run of ``6b50890``, ``make cell-count``) the partition has 18,592 placed cells, with the delay cells of its output hold allowance, and the top 18,533, so the engine has 92,901.
+In release 1.2 (first clean run, of ``805706d``) the top has 18,540, whose tree and repair now also read the kit's later Liberty, and the engine 92,908.
 
 RTL freeze
 ==========

@@ -23,6 +23,8 @@ run                         stage reached      WNS (ns)    TNS (ns)  hold    ove
 `release_1_0`_ top          SIGNOFF PASS       +0.106      0         +0.031  0         0      cells 418,656
 `release_1_1`_ part         SIGNOFF PASS       +0.134      0         +0.045  0         0      cells 308,116
 `release_1_1`_ top          SIGNOFF PASS       +0.062      0         +0.065  0         0      cells 418,495
+`release_1_2`_ part         SIGNOFF PASS       +0.134      0         +0.045  0         0      cells 308,116
+`release_1_2`_ top          SIGNOFF PASS       +0.260      0         +0.028  0         0      cells 419,072
 ==========================  =================  ==========  ========  ======  ========  =====  ================
 
 Slack is at the slow corner with ideal clocks, 5% derates and 0.25 ns setup
@@ -39,6 +41,7 @@ The ``liberty_revision`` row is flat timing of run D's sign-off outputs with
 the kit's later standard-cell Liberty (0.1.4) in place of the platform's.
 
 .. _release_1_1: release_1_1.rst
+.. _release_1_2: release_1_2.rst
 .. _part_place_trial: part_place_trial.rst
 .. _part_route_first: part_route_first.rst
 .. _part_signoff: part_signoff.rst

@@ -11,72 +11,68 @@ broadcast stations, row sequencer, lane aligner, APB3 port on its own clock).
 
 ![assembled engine](doc/images/lfsu_engine.png)
 
-The picture is the engine's GDS from the clean run of release 1.0 (`f7f70bf`), with the four
+The picture is the engine's GDS from the first clean run of release 1.2 (`805706d`), with the four
 partitions' SRAMs (yellow) and wiring, and the two top supply layers hidden.
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in `signoff`, the project's sign-off tool,
-on the clean run of commit `6b50890` (empty build folder, one `make signoff`,
-8 threads for the top's flow and 4 for the partition's): the top with 30
-checks, the partition with 30, in both modes (`func`, `shift`) and at all
-three corners, DRC (the kit's main rules), LVS and gate-level simulation
-included. Flat timing across the levels is met at both corners, also with the
-and every own check passes but one: port budgets, cross-level clock skew, flat
-IR, scan shift through every chain, four-state reset, write latency, SRAM
-inputs and the floorplan checks pass. Two own checks miss: flat setup with the
-kit's later standard-cell Liberty (0.1.4) by 0.099 ns on two endpoints (0.1.3,
-which the flow and sign-off read, gives +0.062 ns), and the stricter antenna
-deck, where one top net reads a ratio of 239.7 against the 220 that may stand
-(the partition's own nets are now all under 200). The top's sign-off in that run failed only its `record` check, since setup
-had moved from the recorded +0.283 to +0.062 ns with the strap fix; `signoff
-run --record` on the same build passed and wrote the figures (the top's own
-sign-off row above), and the release runs (`--release`) then pass at both
-levels. The kit's extra DRC rules are clean on both GDS. The release record `runs/release_1_1.rst` gives the causes
-and fixes since release 1.0, the three clean runs and every verdict.
-`signoff/pending` holds those two own checks, with their figures and causes.
+On the clean run of commit `805706d` (empty build folder, one `make signoff`,
+8 threads for the top's flow and 4 for the partition's) the partition gives
+**SIGNOFF PASS** in `signoff`, the project's sign-off tool, with 29 checks,
+and the top failed only its `record` check, since setup had moved from the
+recorded +0.062 to +0.260 ns. `signoff run --record` on that build passed
+(29 checks) and `551eeee` commits the figures; the top's sign-off that `make
+views` ran next on the same build then passed with `record` compared (30
+checks). Every own check of that run passes: flat timing in both modes and
+with the kit's later standard-cell Liberty (0.1.4), port budgets, cross-level
+clock skew, flat IR, the stricter antenna deck, scan shift through every
+chain, four-state reset, write latency, SRAM inputs and the floorplan checks.
+The partition's release run passes and its extra DRC rules are clean; the
+top's release run and extra DRC were not run on this build. A second clean run,
+of `551eeee`, was stopped in the top's ECO (its partition passed, 30
+checks), so a clean `make signoff` that passes at both levels by itself is
+still to be made. The release record `runs/release_1_2.rst` gives the causes
+and fixes since release 1.1, the runs and every verdict. `signoff/pending` is
+empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | **PASS**, 30 checks; release run PASS, 30 checks | `runs/release_1_1.rst` |
-| Top sign-off | SIGNOFF PASS | **PASS**, 30 checks; release run PASS, 31 checks | `runs/release_1_1.rst` |
-| Main clock, setup, slow corner | 8.5 ns, 0.25 ns uncertainty, 5% derates | partition +0.134 ns, top +0.062 ns | `runs/release_1_1.rst` |
-| Hold, fast corner | 0.05 ns uncertainty | partition +0.045 ns, top +0.065 ns | `runs/release_1_1.rst` |
-| Port clock skew at the top | 0.5 ns (3% with macros) | 0.223 ns slow, 0.153 ns typical, 0.107 ns fast | `runs/release_1_1.rst` |
-| Flat timing across the levels | met at slow and fast | setup +0.062 ns and hold +0.119 ns at slow, setup +2.487 ns and hold +0.045 ns at fast | `make flat-timing`, `runs/release_1_1.rst` |
-| Flat timing with the kit's Liberty 0.1.4 | met at slow and fast | **setup -0.099 ns at slow** on 2 endpoints, hold +0.086 ns; fast met (setup +2.432, hold +0.028 ns); pending | `make flat-timing-kit` |
-| Port clock skew across the levels | within the hold budget at the partition ports | met at both corners, worst hold skew at fast 0.199 ns against 0.245 ns allowed | `make check-clock-skew` |
+| Partition sign-off | SIGNOFF PASS | **PASS**, 29 checks; release run PASS, 29 checks | `runs/release_1_2.rst` |
+| Top sign-off | SIGNOFF PASS | **PASS**, 29 checks after `--record`, 30 with the record compared; release run not made | `runs/release_1_2.rst` |
+| Main clock, setup, slow corner | 8.5 ns, 0.25 ns uncertainty, 5% derates | partition +0.134 ns, top +0.260 ns | `runs/release_1_2.rst` |
+| Hold, fast corner | 0.05 ns uncertainty | partition +0.045 ns, top +0.028 ns | `runs/release_1_2.rst` |
+| Port clock skew at the top | 0.5 ns (3% with macros) | 0.314 ns slow, 0.211 ns typical, 0.138 ns fast | `runs/release_1_2.rst` |
+| Flat timing across the levels | met at slow and fast | `func`: setup +0.260 ns and hold +0.119 ns at slow, setup +2.460 ns and hold +0.045 ns at fast; `shift`: hold +0.119 ns at slow and +0.045 ns at fast | `make flat-timing`, `make flat-timing-shift` |
+| Flat timing with the kit's Liberty 0.1.4 | met at slow and fast | setup +0.134 ns and hold +0.086 ns at slow, setup +2.403 ns and hold +0.009 ns at fast | `make flat-timing-kit` |
+| Port clock skew across the levels | within the hold budget at the partition ports | met at both corners, worst hold skew at fast 0.201 ns against 0.246 ns allowed | `make check-clock-skew` |
 | Port budgets | each side within its budget, flat slack positive | 23 rows met, 0 missed, 3 untimed; no negative flat slack | `make budget-report`, `doc/budgets.rst` |
-| Static IR drop | at most 3% a rail, flat | VDD 1.139%, VSS 0.924% (each level's drop summed, top fed at its outline) | `make flat-ir` |
-| Antennas, stricter deck | ratio at most 220 | **one top net at 239.7** (gate at 3136.0, 734.6 um, beside `u_part3`'s pin edge); the partition's nets all under 200; three more top nets at 200.4, which stand; pending | `make antenna-strict` |
-| APB clock | 20 ns, asynchronous | crossings bounded and listed; sign-off `crossings` passes at both levels | `runs/release_1_1.rst` |
+| Static IR drop | at most 3% a rail, flat | VDD 1.133%, VSS 0.922% (each level's drop summed, top fed at its outline) | `make flat-ir` |
+| Antennas, stricter deck | ratio at most 220 | no gate over 200 in the top's GDS, which holds the partitions' | `make antenna-strict` |
+| APB clock | 20 ns, asynchronous | crossings bounded and listed; sign-off `crossings` passes at both levels | `runs/release_1_2.rst` |
 | Scan shift | 40 ns, chains of at most 1,000 flops | partition chains of 494 to 495 flops, top chains of 593 to 598 with retiming flops and one `pclk` chain of 94; own shift simulation through all 24 chains passes | `make check-scan` |
 | Throughput | at most 260 cycles a spectrum | 260 | bench `test=workload` |
 | Write latency, sensor port to the farthest bank write | at most 6 cycles | 6 in every partition | `make check-latency` |
-| Partition outline | 1,780,000 um² at most, aspect at most 2:1 | 1,778,665 um² (1,456.80 x 1,220.94 um), 1.19 | `runs/release_1_1.rst` |
+| Partition outline | 1,780,000 um² at most, aspect at most 2:1 | 1,778,665 um² (1,456.80 x 1,220.94 um), 1.19 | `runs/release_1_2.rst` |
 | Top aspect ratio, channels | at most 1.5:1, at most 30 um | 1.239, channels 30.00 and 29.82 um | `make check-top-floorplan` |
-| Engine size | about 75,000 placed cells | 92,901 (4 x 18,592 + 18,533), of which about 15,600 tie cells; the specification's planned size is corrected to about 93,000 | `make cell-count`, specification section Placed cells |
-| Function | bench, coverage 90%, mutants 85% and 70% | 9 runs pass; coverage 100% (partition), 99.6% of lines and 98.5% of branches (top); mutants 29 of 30 and 20 of 20 (partition), 28 of 30 and 20 of 20 (top) | `runs/release_1_1.rst`, `runs/function_second.rst` |
+| Engine size | about 75,000 placed cells | 92,908 (4 x 18,592 + 18,540), of which about 15,600 tie cells; the specification's planned size is corrected to about 93,000 | `make cell-count`, specification section Placed cells |
+| Function | bench, coverage 90%, mutants 85% and 70% | 9 runs pass; coverage 100% (partition), 99.6% of lines and 98.5% of branches (top); mutants 29 of 30 and 20 of 20 (partition), 28 of 30 and 20 of 20 (top) | `runs/release_1_2.rst`, `runs/function_second.rst` |
 
 Known weaknesses: three mutants of the top survive that change no output of
 the top (argued in `runs/function_second.rst`). The partition's paths are
-repaired against the platform's standard-cell Liberty (0.1.3) only; the kit's
-0.1.4 enters the top's ECO, by sizing alone, which reached +0.157 ns on one
-build and -0.099 ns on the next. The kit's density rules were not run, flat timing
-is run in `func` only, and the hand-off Liberty views of `make views` carry no
-capacitance limit on their outputs (`runs/release_1_1.rst`, section Not
-checked).
+repaired against the platform's standard-cell Liberty (0.1.3) only, and flat
+hold at fast with the kit's 0.1.4 has 0.009 ns to spare. The kit's density
+rules were not run (`runs/release_1_2.rst`, section Not checked).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `6b50890`, built from a clean checkout by `make signoff`
-and `make views`. The top's figures were recorded from that build by `signoff run --record`
-and committed with the release record. The release record `runs/release_1_1.rst` gives
-the commands, wall times, every verdict and what went unchecked; release 1.0
-(`f7f70bf`) is in `runs/release_1_0.rst`. The hand-off views are in
-`build/views` (`make views`), and chip integration reads `doc/integration.rst`,
-`doc/budgets.rst` and the pin tables `doc/pins_lfsu_top.rst` and
-`doc/pins_lfsu_part.rst`.
+Release 1.2 is the build of commit `805706d` from a clean checkout by `make
+signoff` and `make views`, with the top's figures recorded in `551eeee`. The
+release record `runs/release_1_2.rst` gives the commands, wall times, every
+verdict and what went unchecked; releases 1.1 (`6b50890`) and 1.0 (`f7f70bf`)
+are in `runs/release_1_1.rst` and `runs/release_1_0.rst`. The hand-off views
+are in `build/views` (`make views`), and chip integration reads
+`doc/integration.rst`, `doc/budgets.rst` and the pin tables
+`doc/pins_lfsu_top.rst` and `doc/pins_lfsu_part.rst`.
 
 ## RTL freeze
 
@@ -118,10 +114,11 @@ installed by the project.
 | `make bench` | builds the testbench and runs its nine runs |
 | `make part-final` | the partition from RTL to GDS and its views for the top (`build/part`) |
 | `make top-final` | the top from RTL to the assembled GDS (`build/top`), with the setup and antenna ECO on the routed database (`make top-eco`) |
-| `make signoff` | both levels from a clean checkout to GDS, sign-off of each, and every own check, `flat-timing-kit` and `antenna-strict` included |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off of each, and every own check, `flat-timing-kit`, `flat-timing-shift` and `antenna-strict` included |
 | `make checks`, `make flat-checks` | the own checks, and flat timing, budget report (`doc/budgets.rst`), IR, top floorplan and clock skew |
 | `make antenna-strict` | the stricter copy of the kit's antenna deck on the top's GDS, which holds the partition's, into `build/flat/antenna_strict` |
 | `make flat-timing-kit` | flat timing with the kit's standard-cell Liberty (0.1.4) in place of the platform's, into `build/flat/kit` |
+| `make flat-timing-shift` | flat timing of the shift mode, into `build/flat/shift` |
 | `make views` | the hand-off views of both levels into `build/views` (GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode) |
 | `make pin-tables`, `make cell-count` | the pin tables in `doc/` and the placed cell counts, from the final databases |
 | `make pictures` | the layout pictures in `doc/images` |
