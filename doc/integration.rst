@@ -684,7 +684,7 @@ With 0.1.4 this must be done flat, because the engine's Liberty models rest on 0
 Sign-off status
 ===============
 
-Both levels pass sign-off on the build of release 1.2, the top after its figures were recorded; the partition also passes its release run (run record *Release 1.2*).
+Both levels pass sign-off in the clean run of record of release 1.2, each with the specification's limits compared (sign-off's ``lock`` check) and the top with its recorded figures; both levels also pass their release runs, and the kit's extra DRC rules are clean on both levels' GDS (run record *Release 1.2*).
 Flat timing across both levels is met at both corners, with setup +0.260 ns and hold +0.119 ns at slow, and setup +2.460 ns and hold +0.045 ns at fast, and in the shift mode.
 The port budget report meets every timed row, and no gate of the engine's GDS reads an antenna ratio over 200 in the stricter antenna deck.
 
@@ -693,8 +693,8 @@ What was not checked
 
 The following were not checked, for the reasons given:
 
-* The kit's extra DRC rules ran once on each level's release GDS in a run of their own (run record *Release 1.0*). The top's run takes the partitions as black boxes.
-* Density rules were not checked at either level.
+* The kit's extra DRC rules ran on each level's release GDS in a run of their own, and passed (run record *Release 1.2*). The top's run takes the partitions as black boxes.
+* Density rules were not checked at either level: neither level carries metal fill, which those rules assume, and the chip's fill is to be added around and over the engine before the chip's density check.
 * The stricter antenna deck of the kit's notes runs on the top's GDS, which contains the partitions, in ``make signoff``. No gate reads over 200 (run record *Release 1.2*).
 * The top's DRC and LVS take the partition as a checked black box, and each partition is checked at its own level. The complete layout has not been checked flat.
 * The abstract carries no antenna data, so a chip check on the abstract cannot see the chip's wires into the engine's input pins against the gates behind them. The top places no diodes at its own input pins for this, unlike the partition at its pins.

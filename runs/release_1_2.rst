@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is the build of commit ``805706d`` from a clean checkout with an empty build folder by ``make signoff`` and ``make views``, with the top's figures recorded from that build in ``551eeee``.
+Release 1.2 is the build of commit ``7e75a43`` from a clean checkout with an empty build folder by ``make signoff`` and ``make views``, the run of record below, in which both levels give SIGNOFF PASS and every own check passes. Its flow inputs are those of ``805706d``, whose first clean run recorded the top's figures (``551eeee``); the later commits changed only documents, the recorded figures and the pending list (emptied), and both levels' GDS equal that run's.
 It works on the two own checks that release 1.1 left open, the stricter antenna deck and flat setup with the kit's later standard-cell Liberty, each at its cause, and on three items that release 1.1 listed as not checked: flat timing of the shift mode, the capacitance limits of the hand-off Liberty views, and the comment on the partition's flow allowance for output hold.
 The flows ran at a fixed thread count (8 for the top, 4 for the partition, sign-off at 4) on one machine of 15 cores.
 
@@ -92,8 +92,8 @@ With the abstract as written it read ``partition abstract: 126 input pins with a
 Clean runs
 ----------
 
-Two clean runs were made; each cloned the checkout afresh into an empty folder and ran ``make signoff``, ``make views`` and ``make pin-tables cell-count`` one after the other.
-Other runs of this release shared the machine with them (the partition's extra DRC, the record and release runs), so their wall times are longer than release 1.1's.
+Three clean runs were made; each cloned the checkout afresh into an empty folder and ran ``make signoff``, ``make views`` and ``make pin-tables cell-count`` one after the other.
+Other runs of this release shared the machine with them (extra DRC, the record and release runs), so their wall times are longer than release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -104,14 +104,17 @@ Other runs of this release shared the machine with them (the partition's extra D
    * - ``805706d``
      - ``make signoff`` 213 min, exit 2. Partition SIGNOFF PASS, 29 checks. Top SIGNOFF FAIL on ``record`` alone: setup moved from the recorded +0.062 to +0.260 ns, beyond 0.17 ns. Every own check passed, ``flat-timing-kit`` and ``antenna-strict`` included. ``signoff run signoff/lfsu_top.toml --record`` on the same build: SIGNOFF PASS, 29 checks, figures written to ``runs/signoff.csv`` (``551eeee``).
    * - ``551eeee``
-     - Stopped by hand in the top's ECO after 171 min, to land this release before the session's limit: partition SIGNOFF PASS, 30 checks (``lock`` included); the top reached no verdict. The clean run that passes ``record`` in ``make signoff`` itself is still to be made.
+     - Stopped by hand in the top's ECO after 171 min, to land the release's first record before the session's limit: partition SIGNOFF PASS, 30 checks (``lock`` included); the top reached no verdict.
+   * - ``7e75a43``
+     - The run of record. ``make signoff`` 223 min, exit 0: partition SIGNOFF PASS, 30 checks; top SIGNOFF PASS, 31 checks, ``record`` compared and passed; every own check passed. ``make views`` then wrote every view in 2 min (sign-off had just passed, so it did not run again), and ``make pin-tables cell-count`` counted 4 x 18,592 + 18,540 = 92,908 placed cells; neither changed a committed file.
 
-The clone of the first run lay where the specification's lock is not beside it, so ``lock`` was not applicable there (29 checks at each level where release 1.1 counted 30); the second clone lay beside it.
+The clone of the first run lay where the specification's lock is not beside it, so ``lock`` was not applicable there (29 checks at each level where release 1.1 counted 30); the second and third clones lay beside it.
+The run of record reproduced the first run: its ECO printed the same lines, its sign-off the same figures, and ``strmcmp`` (KLayout) found its partition's and its top's GDS equal in content to the first run's (exit 0; the files differ only in their time stamps). ``strmcmp`` was seen to fail (exit 1) on a copy of the partition's GDS with one added Metal1 box.
 
-Figures of the first run
-~~~~~~~~~~~~~~~~~~~~~~~~
+Figures of the first run and the run of record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's figures equal release 1.1's (setup +0.134 ns, hold +0.045 ns, 29.91 mW): its flow inputs changed only in a comment.
+Both runs printed the lines below. The partition's figures equal release 1.1's (setup +0.134 ns, hold +0.045 ns, 29.91 mW): its flow inputs changed only in a comment.
 The top's ECO stage read, before and after its edits::
 
   eco before: setup slow -0.143 ns, hold fast 0.027 ns, setup with the kit's Liberty -0.266 ns
@@ -138,16 +141,22 @@ Flat timing with the kit's Liberty::
 Verdicts
 --------
 
-.. list-table:: Sign-off, first clean run (``805706d``) and the record run on its build
+.. list-table:: Sign-off, run of record (``7e75a43``); the figures equal the first clean run's (``805706d``)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Check
      - ``lfsu_part``
      - ``lfsu_top``
-   * - Sign-off
-     - PASS, 29 checks (``make signoff``)
-     - PASS, 29 checks (``signoff run --record``); in ``make signoff`` FAIL on ``record`` alone
+   * - Sign-off in ``make signoff``
+     - PASS, 30 checks
+     - PASS, 31 checks, ``record`` and ``levels`` included
+   * - Release run (``--release``)
+     - PASS, 30 checks
+     - PASS, 31 checks
+   * - First clean run (``805706d``)
+     - PASS, 29 checks (no ``lock``)
+     - FAIL on ``record`` alone; PASS, 29 checks, after ``signoff run --record``
    * - Setup at slow, hold at fast (ns)
      - +0.134, +0.045
      - +0.260, +0.028
@@ -167,7 +176,7 @@ Verdicts
      - 308,116
      - 419,072
 
-.. list-table:: Own checks of the first clean run (``805706d``)
+.. list-table:: Own checks of the run of record (``7e75a43``), equal to the first clean run's
    :header-rows: 1
    :widths: 30 14 56
 
@@ -205,13 +214,21 @@ Verdicts
 The top's port clock skew at slow rose from 0.223 ns in release 1.1 to 0.314 ns, within the 0.5 ns limit and the 0.4 ns aimed at for margin; the tree now repairs at the kit corner as well.
 Flat hold at fast with the kit's Liberty has 0.009 ns to spare; the flow's hold repair reads the platform's Liberty at fast.
 
-Release and extra runs on the first run's build
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release and extra runs
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the run of record's build (``7e75a43``), each with its own output folder, beside the run's own checks:
+
+* ``signoff run signoff/lfsu_part.toml --release``: SIGNOFF PASS, 30 checks (23 min). As the tool prints, a release of over 10,000 cells leaves out the kit's extra DRC rules, which run on their own (below).
+* ``signoff run signoff/lfsu_top.toml --release``: SIGNOFF PASS, 31 checks (26 min), ``lock``, ``record`` and ``levels`` included. The kit's extra DRC rules are left to their own run here too; that run passed on the first run's top GDS (below), which equals this one in content.
+* ``make views``: every view written (2 min); 56 partition and 130 top outputs got a capacitance limit. Each Liberty view, LEF and netlist of both levels equals the first run's byte for byte, and the top's slow extraction differs only in its ``*DATE`` line.
+
+On the first run's build (``805706d``), whose GDS equal the run of record's in content:
 
 * ``make views`` in the first run's checkout, moved on to ``551eeee`` (the recorded figures) after ``make signoff``, ran the top's sign-off again first, since its stamp is written only on a passing run: SIGNOFF PASS, 30 checks, ``record`` compared and passed. Every view was written (29 min); 56 partition and 130 top outputs got a capacitance limit. ``make pin-tables cell-count``: 4 x 18,592 + 18,540 = 92,908 placed cells; the pin tables did not change.
 * ``signoff run signoff/lfsu_part.toml --release``: SIGNOFF PASS, 29 checks (30 min, beside other runs).
 * ``signoff run signoff/lfsu_part.toml --only drc -D decks=extra``: the kit's extra DRC rules PASS (92 min, beside other runs).
-* ``signoff run signoff/lfsu_top.toml --release`` and the top's extra DRC rules were started and stopped unfinished to land the release, so neither was run on this build. The top's GDS changed since release 1.1, whose extra DRC run was clean.
+* ``signoff run signoff/lfsu_top.toml --only drc -D decks=extra``: the kit's extra DRC rules PASS, 3 of 3 items (1,911 s), with the partitions as black boxes that passed in the partition's own run; density was not checked.
 * The CI command (``.ci/run``) passed on a clean clone of ``551eeee`` with an empty home: 12 steps passed, 0 failed.
 
 Layout
@@ -229,11 +246,11 @@ Pending
 -------
 
 ``signoff/pending`` is empty: both own checks that release 1.1 left there pass.
-Still open: a clean ``make signoff`` that passes at both levels by itself (the first run's top failed only ``record``, before the figures were recorded; the second run was stopped), the top's release run and the top's extra DRC rules on this build.
+The run of record's ``make signoff`` passes at both levels by itself, with every own check.
 
 Not checked
 -----------
 
-The kit's density rules were not run at either level.
+The kit's density rules were not run at either level: neither level carries metal fill, which those rules assume, and the fill is left to the chip.
 The partition was not repaired against the kit's later Liberty; only the top's repair stages read it.
 The comparison of the hand-off Liberty views with flat timing (run record *Hand-off views on the build of d7aea65*) was not repeated on this build.

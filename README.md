@@ -11,34 +11,31 @@ broadcast stations, row sequencer, lane aligner, APB3 port on its own clock).
 
 ![assembled engine](doc/images/lfsu_engine.png)
 
-The picture is the engine's GDS from the first clean run of release 1.2 (`805706d`), with the four
+The picture is the engine's GDS from the first clean run of release 1.2 (`805706d`, equal in content to the run of record's), with the four
 partitions' SRAMs (yellow) and wiring, and the two top supply layers hidden.
 
 ## Status
 
-On the clean run of commit `805706d` (empty build folder, one `make signoff`,
-8 threads for the top's flow and 4 for the partition's) the partition gives
-**SIGNOFF PASS** in `signoff`, the project's sign-off tool, with 29 checks,
-and the top failed only its `record` check, since setup had moved from the
-recorded +0.062 to +0.260 ns. `signoff run --record` on that build passed
-(29 checks) and `551eeee` commits the figures; the top's sign-off that `make
-views` ran next on the same build then passed with `record` compared (30
-checks). Every own check of that run passes: flat timing in both modes and
-with the kit's later standard-cell Liberty (0.1.4), port budgets, cross-level
-clock skew, flat IR, the stricter antenna deck, scan shift through every
-chain, four-state reset, write latency, SRAM inputs and the floorplan checks.
-The partition's release run passes and its extra DRC rules are clean; the
-top's release run and extra DRC were not run on this build. A second clean run,
-of `551eeee`, was stopped in the top's ECO (its partition passed, 30
-checks), so a clean `make signoff` that passes at both levels by itself is
-still to be made. The release record `runs/release_1_2.rst` gives the causes
-and fixes since release 1.1, the runs and every verdict. `signoff/pending` is
-empty.
+On the clean run of record, commit `7e75a43` (empty build folder, one `make
+signoff`, 8 threads for the top's flow and 4 for the partition's), both levels
+give **SIGNOFF PASS** in `signoff`, the project's sign-off tool: the
+partition with 30 checks and the top with 31, each with the specification's
+limits compared (the `lock` check), and the top with its recorded figures compared. Every own check
+of that run passes: flat timing in both modes and with the kit's later
+standard-cell Liberty (0.1.4), port budgets, cross-level clock skew, flat IR,
+the stricter antenna deck, scan shift through every chain, four-state reset,
+write latency, SRAM inputs and the floorplan checks. Both levels' release runs
+pass (partition 30 checks, top 31), and the kit's extra DRC rules are clean on both levels'
+GDS. The run reproduced the first clean run of release 1.2 (`805706d`), whose
+figures `551eeee` recorded: the same ECO lines, the same sign-off figures,
+and GDS equal in content. The release record `runs/release_1_2.rst` gives the
+causes and fixes since release 1.1, the runs and every verdict.
+`signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | **PASS**, 29 checks; release run PASS, 29 checks | `runs/release_1_2.rst` |
-| Top sign-off | SIGNOFF PASS | **PASS**, 29 checks after `--record`, 30 with the record compared; release run not made | `runs/release_1_2.rst` |
+| Partition sign-off | SIGNOFF PASS | **PASS**, 30 checks; release run PASS, 30 checks | `runs/release_1_2.rst` |
+| Top sign-off | SIGNOFF PASS | **PASS**, 31 checks, record compared; release run PASS, 31 checks | `runs/release_1_2.rst` |
 | Main clock, setup, slow corner | 8.5 ns, 0.25 ns uncertainty, 5% derates | partition +0.134 ns, top +0.260 ns | `runs/release_1_2.rst` |
 | Hold, fast corner | 0.05 ns uncertainty | partition +0.045 ns, top +0.028 ns | `runs/release_1_2.rst` |
 | Port clock skew at the top | 0.5 ns (3% with macros) | 0.314 ns slow, 0.211 ns typical, 0.138 ns fast | `runs/release_1_2.rst` |
@@ -65,8 +62,9 @@ rules were not run (`runs/release_1_2.rst`, section Not checked).
 
 ## Release 1.2
 
-Release 1.2 is the build of commit `805706d` from a clean checkout by `make
-signoff` and `make views`, with the top's figures recorded in `551eeee`. The
+Release 1.2 is the build of commit `7e75a43` from a clean checkout by `make
+signoff` and `make views`; its flow inputs are those of `805706d`, whose
+first clean run recorded the top's figures in `551eeee`. The
 release record `runs/release_1_2.rst` gives the commands, wall times, every
 verdict and what went unchecked; releases 1.1 (`6b50890`) and 1.0 (`f7f70bf`)
 are in `runs/release_1_1.rst` and `runs/release_1_0.rst`. The hand-off views
