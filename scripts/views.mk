@@ -78,20 +78,36 @@ $(VIEWS_PART_SOURCED): $(VIEWS_PART)/%: flow/part/constraints/%
 
 # top, with the partition merged into its GDS
 VIEWS_TOP := $(VIEWS_OUT)/lfsu_top
-VIEWS_TOP_FILES := $(addprefix $(VIEWS_TOP)/lfsu_top,.gds .lef .v _func.sdc _shift.sdc \
+VIEWS_TOP_FILES := $(addprefix $(VIEWS_TOP)/lfsu_top,.gds .lef .v _func.sdc _shift.sdc _antenna.txt \
   $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
 
 $(VIEWS_TOP)/lfsu_top.gds: $(TOP_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_TOP)/lfsu_top.lef: $(TOP_RESULTS)/6_final.gds scripts/views.tcl
+# The abstract states every signal pin's antenna areas, from a table of the routed top
+# (scripts/engine_antenna_table.py, scripts/engine_antenna_lef.py); a pin without them stops the rule.
+$(VIEWS_TOP)/lfsu_top.lef: $(TOP_RESULTS)/6_final.gds $(PART_WORK)/final.odb scripts/views.tcl \
+    scripts/antenna_graph.py scripts/engine_antenna_table.py scripts/engine_antenna_lef.py
 	@mkdir -p $(@D)
-	@mkdir -p $(VIEWS_OUT)/logs
-	VIEWS_VIEW=lef VIEWS_LEVEL=lfsu_top VIEWS_ODB=$(TOP_RESULTS)/6_final.odb VIEWS_OUT=$(@D) \
+	@mkdir -p $(VIEWS_OUT)/logs $(VIEWS_OUT)/work/lfsu_top_lef
+	rm -f $@ $(VIEWS_TOP)/lfsu_top_antenna.txt
+	VIEWS_VIEW=lef VIEWS_LEVEL=lfsu_top VIEWS_ODB=$(TOP_RESULTS)/6_final.odb VIEWS_OUT=$(VIEWS_OUT)/work/lfsu_top_lef \
 	  openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/views.tcl \
 	  >$(VIEWS_OUT)/logs/lfsu_top_lef.log 2>&1 \
 	  || { tail -5 $(VIEWS_OUT)/logs/lfsu_top_lef.log; echo "views: lfsu_top lef failed"; exit 1; }
+	openroad -python -no_init -exit scripts/engine_antenna_table.py $(TOP_RESULTS)/6_final.odb \
+	  $(PART_RESULTS)/6_final.odb $(VIEWS_OUT)/work/lfsu_top_lef/lfsu_top_antenna.txt \
+	  >$(VIEWS_OUT)/logs/lfsu_top_antenna.log 2>&1 \
+	  || { tail -5 $(VIEWS_OUT)/logs/lfsu_top_antenna.log; echo "views: lfsu_top antenna table failed"; exit 1; }
+	grep '^engine_antenna_table:' $(VIEWS_OUT)/logs/lfsu_top_antenna.log
+	python3 scripts/engine_antenna_lef.py $(VIEWS_OUT)/work/lfsu_top_lef/lfsu_top_antenna.txt \
+	  $(VIEWS_OUT)/work/lfsu_top_lef/lfsu_top.lef $@.new || { rm -f $@.new; exit 1; }
+	cp $(VIEWS_OUT)/work/lfsu_top_lef/lfsu_top_antenna.txt $(VIEWS_TOP)/lfsu_top_antenna.txt
+	mv $@.new $@
+
+# the table comes with the abstract
+$(VIEWS_TOP)/lfsu_top_antenna.txt: $(VIEWS_TOP)/lfsu_top.lef ;
 
 $(VIEWS_TOP)/lfsu_top.v: $(VIEWS_TOP_SIGNOFF)/layout/final.v
 	@mkdir -p $(@D)

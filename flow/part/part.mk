@@ -142,7 +142,7 @@ PART_VIEWS = $(PART_WORK)/views
 # The abstract gets the input pins' antenna areas, from a table of the routed partition
 # (scripts/partition_antenna_table.py, scripts/partition_antenna_lef.py), so that the top's antenna
 # repair and sign-off's antenna check judge the top's wires into them.
-$(PART_VIEWS)/lfsu_part.lef: $(PART_WORK)/final.odb flow/part/abstract.tcl scripts/partition_antenna_table.py \
+$(PART_VIEWS)/lfsu_part.lef: $(PART_WORK)/final.odb flow/part/abstract.tcl scripts/partition_antenna_table.py scripts/antenna_graph.py \
     scripts/partition_antenna_lef.py
 	@mkdir -p $(PART_VIEWS)
 	rm -f $@ $(PART_VIEWS)/lfsu_part_antenna.txt

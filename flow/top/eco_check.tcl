@@ -5,8 +5,9 @@ source [file join [file dirname [info script]] eco_common.tcl]
 
 eco_extract after
 lassign [eco_worst_slacks] setup hold
-puts [format "eco after: setup slow %.3f ns, hold fast %.3f ns, setup with the kit's Liberty %.3f ns" \
-  $setup $hold [eco_kit_setup]]
+set kit_hold [eco_kit_hold]
+puts [format "eco after: setup slow %.3f ns, hold fast %.3f ns, setup with the kit's Liberty %.3f ns, hold at fast with it %.3f ns" \
+  $setup $hold [eco_kit_setup] $kit_hold]
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
   > $::eco_reports/5_4_eco_after.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $::eco_reports/5_4_eco_after_hold.rpt
@@ -14,6 +15,12 @@ if {[eco_has_kit]} {
   report_checks -path_delay max -corner kit -group_path_count 5 -fields {slew cap fanout} -digits 3 \
     > $::eco_reports/5_4_eco_after_kit.rpt
 }
+if {[eco_has_kitfast]} {
+  report_checks -path_delay min -corner kitfast -group_path_count 5 -digits 3 > $::eco_reports/5_4_eco_after_hold_kit.rpt
+}
 if {$hold < $::eco_hold_floor} {
   error [format "eco: hold at fast fell to %.3f ns, under the floor of %.3f ns" $hold $::eco_hold_floor]
+}
+if {$kit_hold < $::eco_hold_floor} {
+  error [format "eco: hold at fast with the kit's Liberty is %.3f ns, under the floor of %.3f ns" $kit_hold $::eco_hold_floor]
 }

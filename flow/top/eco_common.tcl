@@ -73,7 +73,7 @@ proc eco_extract {tag} {
   if {![regexp -line {^\*C_UNIT\s+1\s+PF\s*$} $text]} {
     error "no *C_UNIT 1 PF line in $nominal"
   }
-  foreach {corner scale} {slow 1.12 fast 0.88 kit 1.12} {
+  foreach {corner scale} {slow 1.12 fast 0.88 kit 1.12 kitfast 0.88} {
     if {$corner ni $::env(CORNERS)} continue
     set copy $::eco_results/5_4_eco_${tag}_$corner.spef
     set file [open $copy w]
@@ -91,6 +91,25 @@ proc eco_extract {tag} {
 # corner's, by sizing only, and reported beside it.
 proc eco_has_kit {} {
   return [expr {"kit" in $::env(CORNERS)}]
+}
+
+# The repair and check sessions load a fourth corner too, kitfast: the fast corner with the kit's
+# Liberty, at which the hold floor of the repair's delay cells is judged as at fast.
+proc eco_has_kitfast {} {
+  return [expr {"kitfast" in $::env(CORNERS)}]
+}
+
+# the corners at which the hold floor is judged
+proc eco_hold_corners {} {
+  return [expr {[eco_has_kitfast] ? {fast kitfast} : {fast}}]
+}
+
+# worst hold slack at kitfast in ns, or the fast corner's where it is not loaded
+proc eco_kit_hold {} {
+  if {![eco_has_kitfast]} {
+    return [lindex [eco_worst_slacks] 1]
+  }
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene kitfast] min]]
 }
 
 # worst setup slack at slow and hold slack at fast, in ns

@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] eco_common.tcl]
 eco_extract before
 lassign [eco_worst_slacks] setup hold
 set kit_setup [eco_kit_setup]
-puts [format "eco before: setup slow %.3f ns, hold fast %.3f ns, setup with the kit's Liberty %.3f ns" \
-  $setup $hold $kit_setup]
+puts [format "eco before: setup slow %.3f ns, hold fast %.3f ns, setup with the kit's Liberty %.3f ns, hold at fast with it %.3f ns" \
+  $setup $hold $kit_setup [eco_kit_hold]]
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
   > $::eco_reports/5_4_eco_before.rpt
 if {[eco_has_kit]} {
@@ -128,20 +128,28 @@ set edits 0
 
 # Hold at fast under the floor: a delay cell ahead of each such endpoint. The routed database
 # can have a few (a scan_in port path read +0.004 ns at fast on one build), and sizing cannot
-# add delay.
+# add delay. The floor holds at the fast corner with the kit's Liberty too (eco_hold_corners),
+# and an endpoint under it at both gets one cell, named with its worse slack.
 set hold_cell sg13g2_dlygate4sd1_1
 set hold_pins {}
-foreach path [find_timing_paths -path_delay min -corner fast -slack_max $::eco_hold_floor \
-    -group_path_count 100 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin is_port]} {
-    error "eco: hold under the floor at output port [get_full_name $pin], which the stage cannot mend"
+foreach corner [eco_hold_corners] {
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::eco_hold_floor \
+      -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      error "eco: hold under the floor at output port [get_full_name $pin] at $corner, which the stage cannot mend"
+    }
+    set name [get_full_name $pin]
+    set slack [get_property $path slack]
+    if {![dict exists $hold_pins $name] || $slack < [lindex [dict get $hold_pins $name] 0]} {
+      dict set hold_pins $name [list $slack $corner]
+    }
   }
-  dict set hold_pins [get_full_name $pin] [get_property $path slack]
 }
-dict for {pin slack} $hold_pins {
+dict for {pin worst} $hold_pins {
+  lassign $worst slack corner
   puts $file [list hold $pin $hold_cell]
-  puts [format "eco: hold %.3f ns at %s, a %s ahead of it" $slack $pin $hold_cell]
+  puts [format "eco: hold %.3f ns at %s at %s, a %s ahead of it" $slack $pin $corner $hold_cell]
   incr edits
 }
 foreach inst [$block getInsts] {
@@ -161,5 +169,5 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
 close $file
 file rename -force $::eco_edits.new $::eco_edits
 lassign [eco_worst_slacks] setup hold
-puts [format "eco repaired: %d edits; setup slow %.3f ns, hold fast %.3f ns, setup with the kit's Liberty %.3f ns on the old wires" \
-  $edits $setup $hold [eco_kit_setup]]
+puts [format "eco repaired: %d edits; setup slow %.3f ns, hold fast %.3f ns, setup with the kit's Liberty %.3f ns, hold at fast with it %.3f ns on the old wires" \
+  $edits $setup $hold [eco_kit_setup] [eco_kit_hold]]

@@ -28,6 +28,14 @@ top_gds_inputs = flow/top/config.mk $(TOP_PART_GDS)
 TOP_KIT = CORNERS="slow fast kit" \
   KIT_LIB_FILES="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(abspath $(TOP_PART_VIEWS))/lfsu_part_slow.lib"
 
+# The ECO's repair and check sessions also load kitfast, the fast corner with the kit's Liberty,
+# so that the hold floor of its delay cells holds there too: flat hold at fast with that Liberty
+# read +0.009 ns on scan_in[18] to u_rowseq.lost_rows[10] in the release 1.2 run, where the
+# platform's fast corner, the only one that the floor judged, read +0.028 ns.
+TOP_KIT_ECO = CORNERS="slow fast kit kitfast" \
+  KIT_LIB_FILES="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(abspath $(TOP_PART_VIEWS))/lfsu_part_slow.lib" \
+  KITFAST_LIB_FILES="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(abspath $(TOP_PART_VIEWS))/lfsu_part_fast.lib"
+
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-clean top-force
 
 top-synth: $(TOP_WORK)/synth.v
@@ -75,11 +83,11 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/stamps/r
 TOP_ECO_EDITS := $(TOP_RESULTS)/5_4_eco_edits.txt
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_WORK)/stamps/eco.sha256
 	rm -f $@ $(TOP_ECO_EDITS)
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair $(TOP_KIT)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair $(TOP_KIT_ECO)
 	test -f $(TOP_ECO_EDITS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	test -f $@
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check $(TOP_KIT) || { rm -f $@; exit 1; }
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check $(TOP_KIT_ECO) || { rm -f $@; exit 1; }
 	$(TOP_ORFS) do-5_route.sdc
 
 # The partition's GDS comes with its views and is merged as the cell of all four instances.
