@@ -1,4 +1,4 @@
-.PHONY: views pin-tables cell-count
+.PHONY: views pin-tables cell-count check-views-sdc
 
 VIEWS_OUT := build/views
 VIEWS_THREADS := 2
@@ -10,7 +10,7 @@ VIEWS_TOP_SIGNOFF := build/signoff/lfsu_top
 VIEWS_EXTRACTION_slow := slow_1p08V_125C
 VIEWS_EXTRACTION_typ := typ_1p20V_25C
 VIEWS_EXTRACTION_fast := fast_1p32V_m40C
-views_sources = $(1)/layout/final.v $(foreach corner,$(VIEWS_CORNERS),$(1)/parasitics/$(VIEWS_EXTRACTION_$(corner)).spef)
+views_sources = $(1)/layout/final.v $(1)/layout/final.odb $(foreach corner,$(VIEWS_CORNERS),$(1)/parasitics/$(VIEWS_EXTRACTION_$(corner)).spef)
 
 # the netlist and parasitics of the views are sign-off's own
 $(call views_sources,$(VIEWS_PART_SIGNOFF)): build/stamps/signoff_part ;
@@ -26,15 +26,34 @@ views_liberty = mkdir -p $(VIEWS_OUT)/logs && \
   >$(VIEWS_OUT)/logs/$(1)_$(2).log 2>&1 \
   || { tail -5 $(VIEWS_OUT)/logs/$(1)_$(2).log; echo "views: $(1) Liberty at $(2) failed"; exit 1; }
 
+# The SDC views are written as plain SDC, one openroad session a mode with every corner loaded,
+# on sign-off's own layout and extraction: level, mode, database, sign-off folder. The
+# constraints ask sign-off's SDC procedures for the mean clock arrival, so those are an input too.
+VIEWS_SDC_HELPER := /opt/signoff/sdc.tcl
+VIEWS_SDC_INPUTS := scripts/views_sdc.tcl $(VIEWS_SDC_HELPER)
+VIEWS_CELL_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C, \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(corner).lib)
+VIEWS_SRAM_LIBS := $(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist, \
+  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C, \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_$(corner).lib))
+views_sdc = mkdir -p $(VIEWS_OUT)/logs && \
+  VIEWS_LEVEL=$(1) VIEWS_MODE=$(2) VIEWS_ODB=$(3) VIEWS_SDC=$(VIEWS_CONSTRAINTS_$(1))/$(2).sdc \
+  VIEWS_SPEFS="$(foreach corner,$(VIEWS_CORNERS),$(corner) $(4)/parasitics/$(VIEWS_EXTRACTION_$(corner)).spef)" \
+  VIEWS_PART_LIB=$(VIEWS_OUT)/lfsu_part/lfsu_part_CORNER.lib VIEWS_WORK=$(VIEWS_OUT)/work/$(1)_$(2)_sdc VIEWS_FILE=$@ \
+  openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/views_sdc.tcl \
+  >$(VIEWS_OUT)/logs/$(1)_$(2)_sdc.log 2>&1 \
+  || { rm -f $@; tail -5 $(VIEWS_OUT)/logs/$(1)_$(2)_sdc.log; echo "views: $(1) $(2) SDC failed"; exit 1; }
+VIEWS_CONSTRAINTS_lfsu_part := flow/part/constraints
+VIEWS_CONSTRAINTS_lfsu_top := flow/top/constraints
+
 # the Liberty views are of the functional mode
 VIEWS_SDC_lfsu_part := flow/part/constraints/func.sdc
 VIEWS_SDC_lfsu_top := flow/top/constraints/func.sdc
 
 # partition
 VIEWS_PART := $(VIEWS_OUT)/lfsu_part
-VIEWS_PART_SOURCED := $(addprefix $(VIEWS_PART)/,flow.sdc $(notdir $(wildcard flow/part/constraints/*.tcl)))
 VIEWS_PART_FILES := $(addprefix $(VIEWS_PART)/lfsu_part,.gds .lef .v _func.sdc _shift.sdc _antenna.txt \
-  $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef)) $(VIEWS_PART_SOURCED)
+  $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
 
 $(VIEWS_PART)/lfsu_part.gds: $(PART_WORK)/final.odb
 	@mkdir -p $(@D)
@@ -66,15 +85,11 @@ $(VIEWS_PART)/lfsu_part_%.lib: $(PART_WORK)/final.odb $(call views_sources,$(VIE
 	@mkdir -p $(@D)
 	$(call views_liberty,lfsu_part,$*,$(PART_RESULTS)/6_final.odb,$(VIEWS_PART_SIGNOFF))
 
-# The partition's modes source the flow's SDC and the budget from their own folder, so those
-# are copied beside them under their own names.
-$(VIEWS_PART)/lfsu_part_%.sdc: flow/part/constraints/%.sdc
+$(VIEWS_PART)/lfsu_part_%.sdc: flow/part/constraints/%.sdc $(call views_sources,$(VIEWS_PART_SIGNOFF)) \
+    $(VIEWS_CELL_LIBS) $(VIEWS_SRAM_LIBS) $(VIEWS_SDC_INPUTS) $(wildcard flow/part/constraints/*)
 	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_PART_SOURCED): $(VIEWS_PART)/%: flow/part/constraints/%
-	@mkdir -p $(@D)
-	cp $< $@
+	$(call views_sdc,lfsu_part,$*,$(VIEWS_PART_SIGNOFF)/layout/final.odb,$(VIEWS_PART_SIGNOFF))
+	grep '^views:' $(VIEWS_OUT)/logs/lfsu_part_$*_sdc.log
 
 # top, with the partition merged into its GDS
 VIEWS_TOP := $(VIEWS_OUT)/lfsu_top
@@ -122,11 +137,27 @@ $(VIEWS_TOP)/lfsu_top_%.lib: $(TOP_RESULTS)/6_final.gds $(call views_sources,$(V
 	@mkdir -p $(@D)
 	$(call views_liberty,lfsu_top,$*,$(TOP_RESULTS)/6_final.odb,$(VIEWS_TOP_SIGNOFF))
 
-$(VIEWS_TOP)/lfsu_top_%.sdc: flow/top/constraints/%.sdc
+$(VIEWS_TOP)/lfsu_top_%.sdc: flow/top/constraints/%.sdc $(call views_sources,$(VIEWS_TOP_SIGNOFF)) \
+    $(VIEWS_CELL_LIBS) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PART)/lfsu_part_$(corner).lib) $(VIEWS_SDC_INPUTS) \
+    $(wildcard flow/top/constraints/*)
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call views_sdc,lfsu_top,$*,$(VIEWS_TOP_SIGNOFF)/layout/final.odb,$(VIEWS_TOP_SIGNOFF))
+	grep '^views:' $(VIEWS_OUT)/logs/lfsu_top_$*_sdc.log
 
 views: $(VIEWS_PART_FILES) $(VIEWS_TOP_FILES)
+
+# Each mode's SDC view, with the view's netlist, extraction and Liberty, is timed in OpenSTA with
+# sign-off, the project and its build hidden, and its worst setup and hold at slow and fast must
+# be within 5 ps of sign-off's (scripts/check_views_sdc.py). The views are read as they stand.
+VIEWS_CHECK_VIEWS ?= $(VIEWS_OUT)
+VIEWS_CHECK_LEVELS ?= lfsu_part lfsu_top
+VIEWS_CHECK_HIDE ?=
+VIEWS_CHECK_EDIT ?=
+
+check-views-sdc:
+	python3 scripts/check_views_sdc.py --views $(VIEWS_CHECK_VIEWS) --signoff build/signoff \
+	  --levels $(VIEWS_CHECK_LEVELS) --hide $(VIEWS_CHECK_HIDE) $(if $(VIEWS_CHECK_EDIT),--edit $(VIEWS_CHECK_EDIT)) \
+	  --keep $(VIEWS_OUT)/logs/check_sdc
 
 # The pin tables and cell counts read the final databases as they stand. Naming them as
 # prerequisites would let make rerun the levels' own flows.
