@@ -166,12 +166,18 @@ dict for {clock pins} $references {
   puts "views: $level $mode $clock reference pin $pin"
 }
 
-# write_sdc leaves out the analysis type, which sign-off sets to on-chip variation
+# write_sdc gives every value in the session's units, which are the Liberty's, and writes
+# neither those units nor the analysis type, which sign-off sets to on-chip variation
+sta::with_output_to_variable units { report_units }
+if {![regexp -line {^\s*time 1([a-z]+)$} $units -> time_unit] || ![regexp -line {^\s*capacitance 1([a-zA-Z]+)$} $units -> capacitance_unit]} {
+  error "views: the session's time or capacitance unit is not a plain one: $units"
+}
 set out $::env(VIEWS_FILE)
 set file [open $out.new w]
 foreach command $commands {
   puts $file $command
   if {[string match current_design* $command]} {
+    puts $file "set_units -time $time_unit -capacitance $capacitance_unit"
     puts $file "set_operating_conditions -analysis_type on_chip_variation"
   }
 }

@@ -21,18 +21,7 @@ read_verilog $level.v
 link_design $level
 read_sdc ${level}_$mode.sdc
 
-# The netlist is flat, and where its names hold a slash the extraction's divider is another
-# character. The reader must split names at that one.
-set spef ${level}_$corner.spef
-set file [open $spef]
-set divider /
-while {[gets $file line] >= 0 && ![string match {\*D_NET*} $line]} {
-  if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-}
-close $file
-sta::set_path_divider $divider
-read_spef $spef
-sta::set_path_divider /
+read_spef ${level}_$corner.spef
 
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
