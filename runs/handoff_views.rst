@@ -275,5 +275,6 @@ Since release 1.2 (run record *Release 1.2*):
 
 * The partition's abstract, ``lfsu_part.lef``, states each input pin's antenna areas, and the table they come from, ``lfsu_part_antenna.txt``, is copied beside it (``scripts/partition_antenna_table.py``, ``scripts/partition_antenna_lef.py``).
 * Each output pin of the Liberty views of both levels carries its driver's ``max_capacitance``: from the standard cell's Liberty, or for a top output driven from a partition, from the partition's view (``scripts/views.tcl``). On the build of release 1.1, 56 outputs of the partition and 130 of the top got a limit.
+* The SDC views are plain SDC, written from each mode's constraints on sign-off's layout and extraction (``scripts/views_sdc.tcl``), and the partition's views no longer hold ``flow.sdc`` and ``budget.tcl`` (run record *Plain SDC views*).
 
 The comparison of the Liberty views with flat timing above was not repeated on the release 1.2 build.

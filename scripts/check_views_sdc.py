@@ -37,14 +37,14 @@ def signoff_figures(report, level):
 
 
 # one folder a session, holding copies of the view files and nothing else
-def stage(views, level, mode, corner, edit, root):
+def stage(views, level, mode, corner, edit, root, part_liberty=None):
     folder = Path(tempfile.mkdtemp(prefix=f"{level}_{mode}_{corner}_", dir=root))
     level_views = Path(views) / level
     files = [f"{level}.v", f"{level}_{corner}.spef", f"{level}_{mode}.sdc"]
     if level == "lfsu_top":
         files.append(f"lfsu_part_{corner}.lib")
     for name in files:
-        source = level_views / name if name.startswith(level) else Path(views) / "lfsu_part" / name
+        source = level_views / name if name.startswith(level) else Path(part_liberty or Path(views) / "lfsu_part") / name
         if not source.is_file():
             raise FileNotFoundError(f"view {source} not found")
         shutil.copy(source, folder / name)
@@ -86,6 +86,7 @@ def main():
     parser.add_argument("--modes", nargs="+", default=list(MODES))
     parser.add_argument("--hide", nargs="*", default=[])
     parser.add_argument("--edit", help="a sed script applied to every staged SDC")
+    parser.add_argument("--part-liberty", help="a folder with other Liberty views of the partition, for the top")
     parser.add_argument("--keep", help="a folder that keeps each session's folder")
     parser.add_argument("--sessions", type=int, default=2)
     parser.add_argument("--threads", type=int, default=2)
@@ -107,7 +108,7 @@ def main():
     folders = {}
     for job in jobs:
         try:
-            folders[job] = stage(options.views, *job, options.edit, root)
+            folders[job] = stage(options.views, *job, options.edit, root, options.part_liberty)
         except (OSError, subprocess.CalledProcessError) as error:
             fail(f"{' '.join(job)}: {error}")
     with concurrent.futures.ThreadPoolExecutor(options.sessions) as pool:
