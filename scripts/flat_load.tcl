@@ -5,8 +5,9 @@ set partitions {u_part0 u_part1 u_part2 u_part3}
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 switch $corner {
   slow { set cell_corner slow_1p08V_125C; set sram_corner slow_1p08V_125C }
+  typ { set cell_corner typ_1p20V_25C; set sram_corner typ_1p20V_25C }
   fast { set cell_corner fast_1p32V_m40C; set sram_corner fast_1p32V_m55C }
-  default { error "corner $corner is neither slow nor fast" }
+  default { error "corner $corner is none of slow, typ and fast" }
 }
 # The standard cells' Liberty is the flow platform's, which the flow and sign-off read. The kit's
 # own copy (FLAT_STDCELL=kit) is a later revision, 0.1.4 against 0.1.3, whose wider pin capacitance
