@@ -11,6 +11,7 @@ include flow/top/top.mk
 -include tests/checks.mk
 -include scripts/flat.mk
 -include scripts/views.mk
+-include scripts/views_compare.mk
 
 model-check:
 	mkdir -p build/model

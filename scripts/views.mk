@@ -62,7 +62,7 @@ $(VIEWS_PART)/lfsu_part_%.spef: $(call views_sources,$(VIEWS_PART_SIGNOFF))
 	cp $(VIEWS_PART_SIGNOFF)/parasitics/$(VIEWS_EXTRACTION_$*).spef $@
 
 $(VIEWS_PART)/lfsu_part_%.lib: $(PART_WORK)/final.odb $(call views_sources,$(VIEWS_PART_SIGNOFF)) \
-    scripts/views.tcl $(wildcard flow/part/constraints/*)
+    scripts/views.tcl scripts/views_liberty.tcl $(wildcard flow/part/constraints/*)
 	@mkdir -p $(@D)
 	$(call views_liberty,lfsu_part,$*,$(PART_RESULTS)/6_final.odb,$(VIEWS_PART_SIGNOFF))
 
@@ -118,7 +118,7 @@ $(VIEWS_TOP)/lfsu_top_%.spef: $(call views_sources,$(VIEWS_TOP_SIGNOFF))
 	cp $(VIEWS_TOP_SIGNOFF)/parasitics/$(VIEWS_EXTRACTION_$*).spef $@
 
 $(VIEWS_TOP)/lfsu_top_%.lib: $(TOP_RESULTS)/6_final.gds $(call views_sources,$(VIEWS_TOP_SIGNOFF)) \
-    $(VIEWS_PART)/lfsu_part_%.lib $(VIEWS_PART)/lfsu_part.lef scripts/views.tcl $(wildcard flow/top/constraints/*)
+    $(VIEWS_PART)/lfsu_part_%.lib $(VIEWS_PART)/lfsu_part.lef scripts/views.tcl scripts/views_liberty.tcl $(wildcard flow/top/constraints/*)
 	@mkdir -p $(@D)
 	$(call views_liberty,lfsu_top,$*,$(TOP_RESULTS)/6_final.odb,$(VIEWS_TOP_SIGNOFF))
 

@@ -108,11 +108,13 @@ set_propagated_clock [all_clocks]
 
 # write_timing_model adds the source latency to every arc
 set_clock_latency -source 0 [all_clocks]
+# the view is written in place only once it is complete, so that a failed run leaves none
 set liberty $::env(VIEWS_OUT)/${level}_$corner.lib
-file delete $liberty
-write_timing_model -library_name ${level}_$corner -cell_name $level $liberty
+set raw $::env(VIEWS_WORK)/${level}_$corner.written.lib
+file delete $liberty $raw
+write_timing_model -library_name ${level}_$corner -cell_name $level $raw
 
-set file [open [require $liberty]]
+set file [open [require $raw]]
 set text [read $file]
 close $file
 set arcs [regexp -all {timing\s*\(} $text]
