@@ -35,7 +35,8 @@ proc judged {corner direction check} {
 }
 
 proc number {value} {
-  return [expr {[string is double -strict $value] ? [format %.3f $value] : "-"}]
+  if {![string is double -strict $value]} { return - }
+  return [format %.3f $value]
 }
 
 foreach corner $corners {
