@@ -1,4 +1,4 @@
-.PHONY: views-compare
+.PHONY: views-compare views-compare-part
 
 # The Liberty views against flat timing of both levels, at every corner. VIEWS_COMPARE_BEFORE
 # may name the folder of earlier views, which are then shown beside these but not judged.
@@ -48,3 +48,29 @@ $(VIEWS_COMPARE_OUT)/before/top_%.txt: $(VIEWS_COMPARE_BEFORE)/lfsu_top/lfsu_top
 
 views-compare: $(VIEWS_COMPARE_FILES)
 	tclsh scripts/views_report.tcl $(VIEWS_COMPARE_OUT) "$(VIEWS_CORNERS)" "$(VIEWS_COMPARE_BEFORE)"
+
+# The partition's view against the partition alone, timed flat with its own constraints.
+VIEWS_COMPARE_PART_OUT := $(VIEWS_COMPARE_OUT)/part
+
+views_compare_part_sta = mkdir -p $(dir $(4)) && \
+  COMPARE_SESSION=$(1) COMPARE_CORNER=$(2) COMPARE_OUT=$(4) COMPARE_WORK=$(basename $(4)) \
+  COMPARE_SDC=flow/part/constraints/func.sdc COMPARE_NETLIST=$(VIEWS_PART_SIGNOFF)/layout/final.v \
+  COMPARE_SPEF=$(VIEWS_PART_SIGNOFF)/parasitics/$(VIEWS_EXTRACTION_$(2)).spef COMPARE_LIB=$(3)/lfsu_part/lfsu_part_$(2).lib \
+  sta -no_init -no_splash -threads $(VIEWS_COMPARE_THREADS) -exit scripts/views_compare.tcl \
+  >$(basename $(4)).log 2>&1 || { tail -5 $(basename $(4)).log; echo "views_compare: $(1) at $(2) failed: FAIL"; exit 1; }
+
+VIEWS_COMPARE_PART_FILES := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_COMPARE_PART_OUT)/flat_$(corner).txt \
+  $(VIEWS_COMPARE_PART_OUT)/part_$(corner).txt $(if $(VIEWS_COMPARE_BEFORE),$(VIEWS_COMPARE_PART_OUT)/before/part_$(corner).txt))
+
+$(VIEWS_COMPARE_PART_OUT)/flat_%.txt: scripts/views_compare.tcl
+	$(call views_compare_part_sta,alone_flat,$*,,$@)
+
+$(VIEWS_COMPARE_PART_OUT)/part_%.txt: $(VIEWS_COMPARE_VIEWS)/lfsu_part/lfsu_part_%.lib scripts/views_compare.tcl
+	$(call views_compare_part_sta,alone_view,$*,$(VIEWS_COMPARE_VIEWS),$@)
+	@$(call views_compare_clean,$@)
+
+$(VIEWS_COMPARE_PART_OUT)/before/part_%.txt: $(VIEWS_COMPARE_BEFORE)/lfsu_part/lfsu_part_%.lib scripts/views_compare.tcl
+	$(call views_compare_part_sta,alone_view,$*,$(VIEWS_COMPARE_BEFORE),$@)
+
+views-compare-part: $(VIEWS_COMPARE_PART_FILES)
+	tclsh scripts/views_report.tcl $(VIEWS_COMPARE_PART_OUT) "$(VIEWS_CORNERS)" "$(VIEWS_COMPARE_BEFORE)" lfsu_part

@@ -1,4 +1,5 @@
-lassign $argv folder corners before
+lassign $argv folder corners before levels
+if {$levels eq ""} { set levels {lfsu_part lfsu_top} }
 set failures 0
 
 proc fail {text} {
@@ -42,6 +43,7 @@ proc number {value} {
 foreach corner $corners {
   set flat [figures $folder/flat_$corner.txt]
   foreach {level session} {lfsu_part part lfsu_top top} {
+    if {$level ni $levels} continue
     set view [figures $folder/${session}_$corner.txt]
     set earlier [expr {$before ne "" ? [figures $folder/before/${session}_$corner.txt] : {}}]
     if {[dict size $view] == 0} {
