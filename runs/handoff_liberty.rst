@@ -392,8 +392,8 @@ Against the partition timed alone, the new views read later than flat by:
      - not bounded, 0.002 to 0.006 optimistic
      - 0.011 to 0.015
 
-Most of it is the guard for the driver's wire delay at the clock pin (about
-12 ps at slow behind ``sg13g2_buf_4``). An integrator who times setup at fast
+Most of it is the guard for the wire delay behind the clock pin's driver, which
+is 0.017 ns at slow with an ideal edge. An integrator who times setup at fast
 or hold at slow through these views must allow the optimistic figures above.
 
 Not checked
