@@ -148,7 +148,7 @@ set drivers {{sg13g2_buf_16 0.0} {sg13g2_buf_4 0.0} {sg13g2_buf_1 0.0} {sg13g2_b
   {sg13g2_buf_1 0.05} {sg13g2_buf_1 0.12} {sg13g2_buf_1 0.3}}
 
 # The integrator is expected to time the view with the same 5% derates, which scale its
-# delay arcs but never its checks. The delay arcs stay underated, and each constraint takes
+# delay arcs but never its checks. The delay arcs are left without derates, and each constraint takes
 # in the derates of the paths behind it.
 set derate_file $::env(VIEWS_WORK)/derates.sdc
 write_sdc $derate_file
@@ -162,7 +162,6 @@ if {[llength $derates] == 0} { error "views: the constraints set no timing derat
 # ideal edges) to those of the entry (the constraints' derates, a driver at the pin), less
 # the driver's delay. The two slews act on separate paths, so each is swept with the other
 # held and their shifts add.
-puts "views: [clock format [clock seconds] -format %T] inputs"
 set checks {}
 set clock_of_input {}
 foreach arc $arcs {
@@ -216,7 +215,6 @@ foreach line $derates { eval $line }
 # the early one at fast, where sign-off times hold, since one Liberty arc has a single delay
 # for both checks. The clock pin's slew moves only the launch, so the load is swept with the
 # strongest clock driver, the clock driver with the first load, and the two shifts add.
-puts "views: [clock format [clock seconds] -format %T] outputs"
 set output_side [expr {$corner eq "fast" ? "min" : "max"}]
 set output_bound [expr {$output_side eq "max" ? "upper" : "lower"}]
 unset_timing_derate
@@ -290,9 +288,9 @@ foreach arc [lreverse $arcs] {
         set values [lreplace $values 0 0 $written]
         set guarded [expr {$sign > 0 ? $count + 2 : 2}]
         set guard [expr {$sign > 0 ? $clock_ideal : $data_ideal}]
-        set values [lmap value $values at [lsearch -all $values *] {
-          expr {$at >= $guarded ? $value + $guard : $value}
-        }]
+        for {set at $guarded} {$at < [llength $values]} {incr at} {
+          lset values $at [expr {[lindex $values $at] + $guard}]
+        }
         set entries [lmap entry $entries { lrange $entry 2 end }]
         set by_data [lmap entry [lrange $entries 1 [expr {$count + 1}]] value [lrange $values 1 [expr {$count + 1}]] {
           list [lindex $entry 1] $value
