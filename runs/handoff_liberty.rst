@@ -399,7 +399,7 @@ or hold at slow through these views must allow the optimistic figures above.
 Not checked
 -----------
 
-The top of the clean build was still in detailed routing at 00:53 UTC, and
+The top of the clean build was still in detailed routing at 01:16 UTC, and
 its sign-off had not begun, so neither the top's views nor ``make
 views-compare`` (the partition's view inside the top, and the top's view,
 against flat timing of both levels) were run on a signed-off top. The top's
