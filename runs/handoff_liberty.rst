@@ -396,19 +396,132 @@ Most of it is the guard for the wire delay behind the clock pin's driver, which
 is 0.017 ns at slow with an ideal edge. An integrator who times setup at fast
 or hold at slow through these views must allow the optimistic figures above.
 
+The engine on the release build
+-------------------------------
+
+The top of the clean build of ``8b8483d`` was signed off later, and ``make
+views`` and ``make views-compare`` ran on it in a scratch checkout whose build
+links to that build. The first comparison failed on ten arcs, each 0.001 to
+0.008 ns optimistic, in the top's session (the partition's view inside the top
+and the top's own view, both against flat timing of both levels)::
+
+  u_part0/cfg_addr[0]    configuration  constr  hold   ...  -0.420    -0.412     0.008  FAIL
+  u_part0/cfg_rdata[0]   configuration  c->q   setup   ...   2.897     2.902     0.005  FAIL
+  fft_data[0]            fft            c->q   setup   ...   6.305     6.309     0.003  FAIL
+  apb_psel               apb            constr  hold   ...   0.022     0.024     0.002  FAIL
+
+Inside the top, a partition's pins see the slews and loads of the top's own
+drivers and wires, which differ from the drivers of the view's session, and the
+top's own ports see the same residue. The views now carry a guard band of
+0.015 ns toward pessimism on every constraint and every delay, a little under
+twice the largest miss (``views_guard`` in ``scripts/views.tcl``). With it,
+``make views-compare`` passed::
+
+  views_compare: no compared arc is optimistic: PASS
+
+The table below gives the range of optimism over the compared ports, before
+(the views of ``write_timing_model`` as release 1.2 wrote them, on the same
+build) and after, in ns. A positive figure is optimistic. "Shown" rows are the
+checks that a view is not built to bound (the early output at slow and typical,
+the late output at fast).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 14 14 25 25
+
+   * - View in the top
+     - Corner
+     - Arc
+     - Check
+     - Before
+     - After
+   * - ``lfsu_part``
+     - slow
+     - constraint
+     - setup / hold
+     - +0.189 to +0.494 / −0.150 to +0.107
+     - −0.033 to −0.018 / −0.026 to −0.007
+   * - ``lfsu_part``
+     - slow
+     - clock to output
+     - setup (hold shown)
+     - −0.084 to −0.012
+     - −0.022 to −0.011 (+0.010 to +0.020)
+   * - ``lfsu_part``
+     - typ
+     - constraint
+     - setup / hold
+     - +0.121 to +0.344 / −0.104 to +0.068
+     - −0.033 to −0.025 / −0.022 to −0.013
+   * - ``lfsu_part``
+     - typ
+     - clock to output
+     - setup (hold shown)
+     - −0.053 to −0.007
+     - −0.017 to −0.010 (+0.009 to +0.015)
+   * - ``lfsu_part``
+     - fast
+     - constraint
+     - setup / hold
+     - +0.079 to +0.224 / −0.074 to +0.049
+     - −0.029 to −0.022 / −0.019 to −0.014
+   * - ``lfsu_part``
+     - fast
+     - clock to output
+     - hold (setup shown)
+     - +0.005 to +0.034
+     - −0.034 to −0.032 (+0.035 to +0.038)
+   * - ``lfsu_top``
+     - slow
+     - constraint
+     - setup / hold
+     - +0.029 to +0.285 / +0.098 to +0.282
+     - −0.056 to −0.018 / −0.051 to −0.013
+   * - ``lfsu_top``
+     - slow
+     - clock to output
+     - setup (hold shown)
+     - −0.034 to +0.057
+     - −0.022 to −0.012 (+0.012 to +1.349)
+   * - ``lfsu_top``
+     - typ
+     - constraint
+     - setup / hold
+     - +0.020 to +0.177 / +0.059 to +0.175
+     - −0.059 to −0.016 / −0.046 to −0.014
+   * - ``lfsu_top``
+     - typ
+     - clock to output
+     - setup (hold shown)
+     - −0.028 to +0.029
+     - −0.022 to −0.014 (+0.013 to +0.825)
+   * - ``lfsu_top``
+     - fast
+     - constraint
+     - setup / hold
+     - +0.018 to +0.122 / +0.035 to +0.113
+     - −0.053 to −0.016 / −0.043 to −0.016
+   * - ``lfsu_top``
+     - fast
+     - clock to output
+     - hold (setup shown)
+     - −0.007 to +0.524
+     - −0.026 to −0.016 (+0.017 to +0.603)
+
+The compared ports are those listed above, 17 input and 6 output figures of
+the partition and 11 input and 8 output figures of the top at each corner,
+each judged with rise and fall together. The early output of the FFT port at
+slow reads up to 1.349 ns optimistic through the slow view, since the view
+carries only the latest delay; that check belongs to the fast view, which
+bounds it. The partition's views were written again with the guard band, so
+its figures against the partition alone (above) are 0.015 ns more pessimistic
+than the table of that section gives.
+
 Not checked
 -----------
 
-The top of the clean build was still in detailed routing at 01:16 UTC, and
-its sign-off had not begun, so neither the top's views nor ``make
-views-compare`` (the partition's view inside the top, and the top's view,
-against flat timing of both levels) were run on a signed-off top. The top's
-characterization ran once on that build's clock-tree database without
-extraction, to prove the script (370 timing groups timed again, 130 outputs
-given their capacitance limit), and the compare sessions of the top ran on
-that database's netlist; neither gave a figure worth recording. The top's
-rows of the table stay open until ``make views-compare`` runs on a signed-off
-top.
+Only the listed ports were compared, at the drivers' slews up to 0.8 ns. The
+guard band rests on the largest miss of this one build.
 
 A port whose constraints reach two clocks stops the view's session, since the
 two would be timed together; none of the partition's ports does. Falling-edge

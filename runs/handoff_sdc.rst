@@ -267,34 +267,98 @@ also written and checked on an earlier partition build of the same commit,
 with the same SDC files byte for byte and the same figures. Each session took
 about 20 s.
 
-The top's flow was still routing when this record was written, so the top
-could not be signed off, and its views were not written from the final
-layout. The top's rule was run on the clean build's clock-tree database with
-estimated parasitics in place of sign-off's extraction: it wrote both modes
-(780 and 784 commands, 504 and 510 port delays, reference pins
-``u_bcast.g_part[0].first_data[36]$_DFF_P_/CLK`` for ``clk`` and
-``u_apb.apb_prdata[28]$_DFF_PN0_/CLK`` for ``pclk``, at that stage), and the
-stand-alone session read them with that netlist without a warning. The check
-then failed on the missing sign-off figures, as it must.
+The top of the same build was signed off later, and its views were written and
+checked from a scratch checkout whose build links to that build. Its reference
+pins are ``u_align.g_lane[0].g_entry[15].entry[15]$_DFF_P_/CLK`` for ``clk``
+and ``u_apb.apb_prdata[0]$_DFF_PN0_/CLK`` for ``pclk`` in both modes. Timed
+stand-alone with the partition's hand-off Liberty views, the top read
+``func`` setup at fast 0.063 ns below sign-off (+2.4528 against +2.5160 ns),
+on a path through a partition port: those views carry the derates and a guard
+band on purpose (run record *Hand-off Liberty views against flat timing*),
+while the top's sign-off reads the flow's partition views. ``make
+check-views-sdc`` therefore gives the top's session the partition's Liberty
+that sign-off read (``VIEWS_CHECK_PART_LIBERTY``, by default the flow's
+``build/part/views``). So judged, every figure of both levels is within 5 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 10 16 16 16
+
+   * - Level
+     - Mode
+     - Corner
+     - Check
+     - Sign-off (ns)
+     - Stand-alone (ns)
+     - Difference (ns)
+   * - ``lfsu_top``
+     - func
+     - slow
+     - setup
+     - +0.2731
+     - +0.2731
+     - 0.0000
+   * - ``lfsu_top``
+     - func
+     - slow
+     - hold
+     - +0.2427
+     - +0.2427
+     - 0.0000
+   * - ``lfsu_top``
+     - func
+     - fast
+     - setup
+     - +2.5160
+     - +2.5183
+     - +0.0023
+   * - ``lfsu_top``
+     - func
+     - fast
+     - hold
+     - +0.0739
+     - +0.0739
+     - 0.0000
+   * - ``lfsu_top``
+     - shift
+     - slow
+     - setup
+     - +22.5874
+     - +22.5907
+     - +0.0033
+   * - ``lfsu_top``
+     - shift
+     - slow
+     - hold
+     - +0.2430
+     - +0.2430
+     - 0.0000
+   * - ``lfsu_top``
+     - shift
+     - fast
+     - setup
+     - +26.7051
+     - +26.7074
+     - +0.0023
+   * - ``lfsu_top``
+     - shift
+     - fast
+     - hold
+     - +0.0738
+     - +0.0738
+     - 0.0000
+
+::
+
+  check_views_sdc: every figure within 5 ps of sign-off: PASS
 
 Not checked
 -----------
 
-The top was not compared with sign-off, and its reference pins were not
-compared across corners. Run ``make views`` and
-``make check-views-sdc VIEWS_CHECK_HIDE="..."`` on the signed-off top, naming
-in ``VIEWS_CHECK_HIDE`` every folder that the build links to.
-The partition's hand-off Liberty view, which the top's session reads, differs
-from the view that the top's sign-off reads (``build/part/views``): on the
-clean build its clock-to-output arcs at slow are 0.05 to 0.11 ns longer on the
-outputs compared (``cfg_done``, ``lane_valid``, ``scan_out[0]``), and the setup
-constraint of ``rst_n`` is −0.826 against −0.086 ns. The build's view
-is written from the flow's final SDC, which holds no case analysis, and gives
-the same arcs with sign-off's extraction, so the difference comes from the
-constraints that each rule reads, not from the extraction. A top path through
-a partition port would be timed differently by the two. On the clock-tree
-database the top's worst figures were the same with either view, and
-``--part-liberty`` of the check takes the other folder to separate the two.
+The top's reference pins were not compared across corners one by one, as the
+partition's were. The top's stand-alone figures with the partition's hand-off
+Liberty views are not held to sign-off's, since those views differ from the
+flow's on purpose.
 
 The typical corner was not timed stand-alone, since sign-off's slow and fast
 figures are the bars. Only the worst setup and hold slack of each session were

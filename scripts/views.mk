@@ -153,11 +153,15 @@ VIEWS_CHECK_VIEWS ?= $(VIEWS_OUT)
 VIEWS_CHECK_LEVELS ?= lfsu_part lfsu_top
 VIEWS_CHECK_HIDE ?=
 VIEWS_CHECK_EDIT ?=
+# The top's sign-off times the partitions by the flow's own views, and the hand-off models carry
+# guard bands and derates on purpose (run record Hand-off Liberty views against flat timing), so the
+# top's SDC is judged with the partition's Liberty that sign-off read.
+VIEWS_CHECK_PART_LIBERTY ?= $(PART_VIEWS)
 
 check-views-sdc:
 	python3 scripts/check_views_sdc.py --views $(VIEWS_CHECK_VIEWS) --signoff build/signoff \
 	  --levels $(VIEWS_CHECK_LEVELS) --hide $(VIEWS_CHECK_HIDE) $(if $(VIEWS_CHECK_EDIT),--edit $(VIEWS_CHECK_EDIT)) \
-	  --keep $(VIEWS_OUT)/logs/check_sdc
+	  $(if $(VIEWS_CHECK_PART_LIBERTY),--part-liberty $(VIEWS_CHECK_PART_LIBERTY)) --keep $(VIEWS_OUT)/logs/check_sdc
 
 # The pin tables and cell counts read the final databases as they stand. Naming them as
 # prerequisites would let make rerun the levels' own flows.

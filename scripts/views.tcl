@@ -261,6 +261,11 @@ dict for {key values} $measured { puts $file "output $key $values" }
 close $file
 
 # every timing group of the view is rewritten or kept as written, from the end of the text
+# Timed in the level's own session, the arcs still read up to 0.008 ns optimistic against flat
+# timing of the engine (the slews and loads at a partition's pins inside the top differ from the
+# session's drivers), so every constraint and delay carries a guard band toward pessimism.
+set views_guard 0.015
+
 set constraint_index [format {index_1("%s");%s          index_2("%s");} \
   [join [lmap value $data_slews { format %.5f $value }] ", "] "\n" [join [lmap value $clock_slews { format %.5f $value }] ", "]]
 set rewritten 0
@@ -301,7 +306,7 @@ foreach arc [lreverse $arcs] {
         set reference [lindex $values [expr {$count + 1}]]
         set rows [lmap data_slew $data_slews {
           set data [interpolate $by_data $data_slew]
-          lmap clock_slew $clock_slews { expr {$data + [interpolate $by_clock $clock_slew] - $reference} }
+          lmap clock_slew $clock_slews { expr {$data + [interpolate $by_clock $clock_slew] - $reference + $views_guard} }
         }]
         append group "        ${rf}_constraint(slew_constraint) \{\n          $constraint_index\n"
         append group "          values([liberty_values $rows]);\n        \}\n"
@@ -328,6 +333,8 @@ foreach arc [lreverse $arcs] {
           }]
         }
         lassign $built delays slews
+        set toward [expr {$corner eq "fast" ? -$views_guard : $views_guard}]
+        set delays [lmap row $delays { lmap value $row { expr {$value + $toward} } }]
         set axes [format {index_1("%s");%s          index_2("%s");} \
           [join [lmap value $clock_slews { format %.5f $value }] ", "] "\n" [join $index ", "]]
         append group "        cell_$rf\($template\) \{\n          $axes\n          values([liberty_values $delays]);\n        \}\n"
