@@ -168,6 +168,26 @@ Bench runs are runs of the ``lfsu_top`` testbench, named by their ``test`` argum
      - medium
      - The ECO places diodes where a violation is left, and routes again, up to three rounds.
      - The top's ECO log in ``runs/release_1_2.rst``
+   * - 31
+     - The hand-off SDC sourced the sign-off tool's Tcl file, and the partition's also ``flow.sdc`` and ``budget.tcl``, so chip integration could read it only where the tool is installed.
+     - high
+     - ``make views`` writes each mode's SDC as plain SDC from the final layout, with the reference register of the mean clock arrival named, and ``make check-views-sdc`` times it with the tool and the project hidden against sign-off's figures.
+     - ``runs/handoff_sdc.rst``
+   * - 32
+     - The engine's abstract carried no antenna data and the top placed no diode at its own inputs, so a chip antenna check on the abstract could not judge a chip wire into an engine input.
+     - medium
+     - A diode beside every input pin of the top, and ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on every signal pin of the abstract, from a table of the routed top; the step stops on a pin without them.
+     - ``runs/release_1_3.rst``
+   * - 33
+     - The Liberty models were 0.08 to 0.23 ns optimistic at the top's inputs against flat timing with the 5% derates, took an ideal edge at the partition's pins, and were never compared for hold or at typical and fast.
+     - high
+     - Every arc of a model is timed again with the derates and over the pins' slews, and ``make views-compare`` holds the models to flat timing at every corner for both checks.
+     - ``runs/handoff_liberty.rst``
+   * - 34
+     - Flat hold at fast with the kit's Liberty 0.1.4 had 0.009 ns to spare, since the ECO placed hold delay cells by the platform's fast corner alone.
+     - low
+     - The ECO's hold floor of 0.02 ns holds at the fast corner with the kit's Liberty as well.
+     - ``make flat-timing-kit`` in ``runs/release_1_3.rst``
 
 SRAM figures were also corrected in the review.
 The clock to output is about 6.6 ns for the banks and 6.4 ns for the map SRAM at the slow corner, and the SRAM inputs need up to about 1.07 ns of hold there.

@@ -599,7 +599,7 @@ It takes the netlist and parasitics only from a sign-off run that ended without 
      - Final layout of the top, with the partition's layout and its SRAMs merged as the cell of all four instances
    * - Abstract
      - ``lfsu_top.lef``
-     - Outline, signal pins, VDD and VSS strap shapes, and every layer from Metal1 to TopMetal2 obstructed over the outline. It carries no antenna data.
+     - Outline, signal pins with their antenna areas, VDD and VSS strap shapes, and every layer from Metal1 to TopMetal2 obstructed over the outline
    * - Timing model
      - ``lfsu_top_slow.lib``, ``lfsu_top_typ.lib``, ``lfsu_top_fast.lib``
      - One Liberty model for each corner, of ``func`` only
@@ -611,7 +611,10 @@ It takes the netlist and parasitics only from a sign-off run that ended without 
      - Sign-off's extraction of the top, without the inside of the partitions
    * - Constraints
      - ``lfsu_top_func.sdc``, ``lfsu_top_shift.sdc``
-     - The constraints of each mode
+     - The constraints of each mode, as plain SDC
+   * - Antenna table
+     - ``lfsu_top_antenna.txt``
+     - Gate and diffusion area of every signal pin, which the abstract states
 
 .. list-table::
    :header-rows: 1
@@ -642,12 +645,30 @@ A tool that applies its own RC corners should read the typical file.
 The Liberty models are written from sign-off's netlist and extraction with propagated clocks, with the partitions by their own Liberty models.
 Their clock source latency is zero and the port drivers are left out, so the chip's clock latency and drivers count in its own timing.
 They model the port arcs only, so paths inside the engine are judged only by timing it flat, with the netlists and parasitics of both levels.
-The model leaves out the 5% derates, so at the slow corner its input constraints are 0.08 to 0.23 ns optimistic against flat timing with the derates, while its outputs read 0.025 to 0.092 ns later than flat (run record *Hand-off views on the build of d7aea65*).
-The chip should keep that margin at the engine's inputs, or time those paths flat.
+Each arc of a model is timed again from the level's own extraction with the constraints' 5% derates, after ``write_timing_model`` has written it.
+Setup and hold constraints are tables over the slews at the data and clock pins and already include the derates.
+The chip must time the models with the same 5% early and late derates on cells and nets, which then scale the models' delay arcs.
+The slow and typical models carry the latest clock-to-output delays and bound setup, and the fast model carries the earliest and bounds hold.
+A setup check at fast, or a hold check at slow or typical, through a model can therefore read slightly optimistic at the outputs (up to 0.016 ns at the partition's).
+The typical models are meant for power, IR and estimates at nominal conditions.
+Every constraint and delay also carries a guard band of 0.015 ns toward pessimism.
+On the build of release 1.3 no compared arc of either level is optimistic against flat timing of both levels with the derates, at any corner, and the models are 0.007 to 0.059 ns pessimistic on the arcs that they bound (run record *Hand-off Liberty views against flat timing*).
 Shift is not modelled in Liberty and must be timed flat with ``lfsu_top_shift.sdc``.
 
-The mode constraints source the sign-off tool's Tcl file for port budgets, which computes the mean clock arrival from the loaded layout.
-They can be read in OpenROAD or OpenSTA with the engine's netlist and parasitics, on a machine where ``signoff`` is installed.
+Each mode's constraints (``lfsu_top_func.sdc``, ``lfsu_top_shift.sdc``) are plain SDC written from the final layout, with no ``source`` and no path of the project or a tool.
+Every port delay counts from the clock pin of one named register (``-reference_pin``), the one nearest the mean clock arrival at all three corners.
+The files state their units (ns, pF), on-chip variation, the 5% derates, case analysis, and the port drivers and loads, which the chip replaces.
+Read in OpenSTA with the view's netlist, extraction and Liberty, and neither the sign-off tool nor the project, they give sign-off's worst setup and hold of each mode at slow and fast within 5 ps (run record *Plain SDC views*).
+At the top this holds with the partition's Liberty that sign-off reads; with the partition's hand-off models the top's paths through partition ports read slightly worse, by design.
+
+The abstract states ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on the layer of every signal pin, from ``lfsu_top_antenna.txt``.
+Every input pin, clocks and resets included, has an ``sg13g2_antennanp`` diode beside it, joined to the pin at or below the pin's layer, and its diffusion area is the diode's.
+The gate area of an input is the sum of the gates on its net, a partition input counted with the area that the partition's abstract states.
+An output states its driver's diffusion area and the gate area of the engine's own inputs on its net, which is zero for most outputs.
+On the build of release 1.3, 120 of the 127 inputs have the diode joined at or below the pin's layer, and 4 more have it joined above but ahead of every gate, which states the diode's area too.
+The other three (``sensor_data[33]``, ``[35]`` and ``[37]``) state no diffusion and a gate area reduced by what the engine's own metal below the diode already spends of the ratio of 200, as the partition states such pins.
+Twelve outputs state no diffusion area, since their driver joins the pin only above its layer.
+The diode's diffusion area is 2.0154 um² (run record *Release 1.3*).
 
 Standard-cell Liberty revision
 ==============================
@@ -664,28 +685,30 @@ With it, paths at the top read about 0.2 ns slower at the slow corner.
      - 0.1.3
      - 0.1.4
    * - Setup, slow
-     - +0.260 ns
-     - +0.134 ns
+     - +0.273 ns
+     - +0.140 ns
    * - Hold, slow
      - +0.119 ns
      - +0.086 ns
    * - Setup, fast
-     - +2.460 ns
-     - +2.403 ns
+     - +2.444 ns
+     - +2.389 ns
    * - Hold, fast
      - +0.045 ns
-     - +0.009 ns
+     - +0.028 ns
 
-The figures are from ``make flat-timing`` and ``make flat-timing-kit`` in the release record *Release 1.2*.
-The top's repair stages keep setup non-negative with 0.1.4 as well; the partition is repaired with 0.1.3 only.
+The figures are from ``make flat-timing`` and ``make flat-timing-kit`` in the release record *Release 1.3*.
+The top's repair stages keep setup non-negative with 0.1.4 at slow, and its ECO keeps hold at fast above 0.02 ns with 0.1.4 as well as with 0.1.3.
+The partition is repaired with 0.1.3 only, and with 0.1.4 its paths are now the worst ones: the thinnest margin of the engine is flat hold at fast on the bank write data inside every partition, +0.028 ns with 0.1.4 and +0.045 ns with 0.1.3.
 The engine should be timed in the chip with the revision that the chip uses.
 With 0.1.4 this must be done flat, because the engine's Liberty models rest on 0.1.3.
 
 Sign-off status
 ===============
 
-Both levels pass sign-off in the clean run of record of release 1.2, each with the specification's limits compared (sign-off's ``lock`` check) and the top with its recorded figures; both levels also pass their release runs, and the kit's extra DRC rules are clean on both levels' GDS (run record *Release 1.2*).
-Flat timing across both levels is met at both corners, with setup +0.260 ns and hold +0.119 ns at slow, and setup +2.460 ns and hold +0.045 ns at fast, and in the shift mode.
+Both levels pass sign-off on the clean run of release 1.3 (commit ``8b8483d``), each with the specification's limits compared (sign-off's ``lock`` check). The partition passes in that run and in its release run. The top failed only ``record`` in that run, on two new excepted endpoints behind the ECO's delay cells, and passes its release run after the figures were recorded, with the record compared (run record *Release 1.3*).
+The kit's extra DRC rules had not finished on this release's GDS when it was handed off.
+Flat timing across both levels is met at both corners, with setup +0.273 ns and hold +0.119 ns at slow, and setup +2.444 ns and hold +0.045 ns at fast, and in the shift mode (run record *Release 1.3*).
 The port budget report meets every timed row, and no gate of the engine's GDS reads an antenna ratio over 200 in the stricter antenna deck.
 
 What was not checked
@@ -693,17 +716,17 @@ What was not checked
 
 The following were not checked, for the reasons given:
 
-* The kit's extra DRC rules ran on each level's release GDS in a run of their own, and passed (run record *Release 1.2*). The top's run takes the partitions as black boxes.
+* The kit's extra DRC rules did not finish on this release's GDS before hand-off; they passed on release 1.2's GDS, and the top's GDS has changed since (input diodes, ECO delay cells). The top's run takes the partitions as black boxes.
 * Density rules were not checked at either level: neither level carries metal fill, which those rules assume, and the chip's fill is to be added around and over the engine before the chip's density check.
-* The stricter antenna deck of the kit's notes runs on the top's GDS, which contains the partitions, in ``make signoff``. No gate reads over 200 (run record *Release 1.2*).
+* The stricter antenna deck of the kit's notes runs on the top's GDS, which contains the partitions, in ``make signoff`` (run record *Release 1.3*).
 * The top's DRC and LVS take the partition as a checked black box, and each partition is checked at its own level. The complete layout has not been checked flat.
-* The abstract carries no antenna data, so a chip check on the abstract cannot see the chip's wires into the engine's input pins against the gates behind them. The top places no diodes at its own input pins for this, unlike the partition at its pins.
+* The abstract's antenna areas were not read by a chip-level antenna check, since no chip exists. The abstract states no partial metal area (``ANTENNAPARTIALMETALAREA``) of the engine's own wires behind a pin; each input is protected by its diode at or below the pin's layer instead.
 * Hold between the top's and the partitions' port registers is checked against the partition's hold budget by ``make check-clock-skew``, which passes at both corners, and flat hold is met. The budget is derived in the hopkinton-lfsu specification, section Sizes and margins.
 * The IR drop of the two levels was summed, not solved in one grid. Dynamic voltage drop was not analysed, and sign-off's IR check does not judge current density.
-* Neither level was signed off with the kit's standard-cell Liberty 0.1.4; the engine was timed flat with it at slow and fast, and the typical corner was compared but not timed with it.
+* Neither level was signed off with the kit's standard-cell Liberty 0.1.4; the engine was timed flat with it at slow and fast, and the typical corner was compared but not timed with it. The partition's repair does not read it.
 * No test patterns were generated and no fault coverage is known. Capture cycles (``scan_en`` low with ``test_mode`` high) have no constraints of their own and were not timed as such. Only the shift through every chain was simulated.
 * The engine was not simulated at SPICE level, and no silicon exists.
-* Each output pin of the hand-off Liberty views carries its driver's capacitance limit. The views have not been placed in a chip. The slow Liberty model was compared with flat timing for setup, but not for hold, and the typical and fast models were not compared at all.
+* Each output pin of the hand-off Liberty views carries its driver's capacitance limit. The views have not been placed in a chip. The models were compared with flat timing at two or more ports of every interface at all three corners for setup and hold (run record *Hand-off Liberty views against flat timing*), not at every port, and not at input slews beyond 0.8 ns. The plain SDC was read only in OpenSTA.
 * No orientation other than R0 was built or checked.
 
 Partition lfsu_part
@@ -722,7 +745,6 @@ In ``shift`` every port has 10 ns of the 40 ns clock.
 The partition has four chains of 494, 494, 494 and 495 flops (run record *Partition routing, first runs*).
 
 ``build/views/lfsu_part`` holds the same kinds of view as the top's folder.
-Beside its mode constraints it also holds ``flow.sdc`` and ``budget.tcl``, which they source.
 It also holds the antenna table ``lfsu_part_antenna.txt``.
 
 .. include:: pins_lfsu_part.rst

@@ -14,16 +14,16 @@ lfsu_part,synth_cells,13063
 lfsu_part,timed_endpoints,8670
 lfsu_part,wire_length_um,838011
 lfsu_top,bench_cycles_per_spectrum,260
-lfsu_top,cell_area_um2,419072
+lfsu_top,cell_area_um2,419761
 lfsu_top,core_area_um2,9.10287e+06
 lfsu_top,die_area_um2,9.24359e+06
-lfsu_top,excepted_endpoints,358
+lfsu_top,excepted_endpoints,360
 lfsu_top,exceptions,14
-lfsu_top,hold_slack_ns,0.027722
+lfsu_top,hold_slack_ns,0.073837
 lfsu_top,max_delays_ns,48.5
 lfsu_top,period_ns,8.5
-lfsu_top,power_mw,156.212
-lfsu_top,setup_slack_ns,0.260195
+lfsu_top,power_mw,156.194
+lfsu_top,setup_slack_ns,0.27307
 lfsu_top,synth_cells,10970
-lfsu_top,timed_endpoints,15943
-lfsu_top,wire_length_um,3.08618e+06
+lfsu_top,timed_endpoints,15944
+lfsu_top,wire_length_um,3.08565e+06
