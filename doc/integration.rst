@@ -707,7 +707,7 @@ Sign-off status
 ===============
 
 Both levels pass sign-off on the clean run of release 1.3 (commit ``8b8483d``), each with the specification's limits compared (sign-off's ``lock`` check). The partition passes in that run and in its release run. The top failed only ``record`` in that run, on two new excepted endpoints behind the ECO's delay cells, and passes its release run after the figures were recorded, with the record compared (run record *Release 1.3*).
-The kit's extra DRC rules had not finished on this release's GDS when it was handed off.
+The kit's extra DRC rules pass on the top's GDS, with the partitions as black boxes, and had not finished on the partition's GDS when it was handed off.
 Flat timing across both levels is met at both corners, with setup +0.273 ns and hold +0.119 ns at slow, and setup +2.444 ns and hold +0.045 ns at fast, and in the shift mode (run record *Release 1.3*).
 The port budget report meets every timed row, and no gate of the engine's GDS reads an antenna ratio over 200 in the stricter antenna deck.
 
@@ -716,7 +716,7 @@ What was not checked
 
 The following were not checked, for the reasons given:
 
-* The kit's extra DRC rules did not finish on this release's GDS before hand-off; they passed on release 1.2's GDS, and the top's GDS has changed since (input diodes, ECO delay cells). The top's run takes the partitions as black boxes.
+* The kit's extra DRC rules pass on this release's top GDS, which takes the partitions as black boxes, and did not finish on the partition's GDS before hand-off; the partition's flow inputs are those of release 1.2, whose GDS passed them.
 * Density rules were not checked at either level: neither level carries metal fill, which those rules assume, and the chip's fill is to be added around and over the engine before the chip's density check.
 * The stricter antenna deck of the kit's notes runs on the top's GDS, which contains the partitions, in ``make signoff`` (run record *Release 1.3*).
 * The top's DRC and LVS take the partition as a checked black box, and each partition is checked at its own level. The complete layout has not been checked flat.

@@ -136,7 +136,7 @@ It shared the machine with the partition's release and extra DRC runs and with t
    * - Partition, release run
      - ``signoff run signoff/lfsu_part.toml --release``: SIGNOFF PASS, 30 checks (1,275 s)
    * - Kit's extra DRC rules
-     - ``signoff run ... --only drc -D decks=extra`` on both levels' GDS, each with its own output folder, started at 00:33 (partition) and 02:13 (top) UTC; neither had ended when this record was written (the partition's had run for 2 h 56 min against 91 min in release 1.0, on a loaded machine), so the extra rules are not checked for this release. The partition's flow inputs are those of release 1.2, whose GDS passed them; the top's GDS changed (input diodes, ECO)
+     - ``signoff run ... --only drc -D decks=extra`` on each level's GDS, each with its own output folder. Top: PASS, 3 of 3 items (5,109 s on a loaded machine), with the partitions as black boxes that passed in the partition's release run; density was not checked. Partition: started at 00:33 UTC and not ended when this record was written (over 3 h against 91 min in release 1.0), so not checked for this release; its flow inputs are those of release 1.2, whose GDS passed them, but equality of the two GDS was not shown
    * - Views
      - ``make views`` with the scripts of ``79bb05c`` in a scratch checkout whose build links to this build (the Liberty views 436 s after the guard band was added); ``make check-views-sdc`` and ``make views-compare`` PASS; ``make cell-count``: 4 x 18,592 + 18,549 = 92,917 placed cells; the pin tables did not change
 
@@ -230,7 +230,7 @@ Pending
 Not checked
 -----------
 
-The kit's extra DRC rules did not finish on either level's GDS before this release landed (see Clean run); the top's GDS has changed since release 1.2, whose GDS passed them.
+The kit's extra DRC rules pass on the top's GDS but did not finish on the partition's before this release landed (see Clean run).
 The kit's density rules were not run at either level: neither level carries metal fill, and the fill is left to the chip.
 The partition was not repaired against the kit's later Liberty, and its bank write data now holds the thinnest margin with it (+0.028 ns at fast).
 Three of the engine's 127 inputs have their diode joined only above the pin's layer and state an effective gate area instead.

@@ -64,8 +64,8 @@ repaired against the platform's standard-cell Liberty (0.1.3) only, and with
 the kit's 0.1.4 its bank write data holds the thinnest margin, +0.028 ns of
 flat hold at fast. Three of the engine's 127 inputs have their diode joined
 only above the pin's layer and state an effective gate area. The kit's
-density rules were not run, and its extra DRC rules had not finished on this
-release's GDS when it landed (`runs/release_1_3.rst`, section Not checked).
+density rules were not run, and its extra DRC rules pass on the top's GDS but
+had not finished on the partition's when this release landed (`runs/release_1_3.rst`, section Not checked).
 
 ## Release 1.3
 
