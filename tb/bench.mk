@@ -15,31 +15,46 @@ BENCH_MODELS := $(BENCH_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                 $(BENCH_CELLS)/sg13g2_udp.v
 BENCH_SOURCES := $(wildcard rtl/*.v) model/lfsu_model_pkg.sv tb/lfsu_tb.sv
 
-$(BENCH_BIN): $(BENCH_SOURCES) tb/bench.mk
-	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-	  -DFUNCTIONAL --top-module lfsu_tb -Mdir $(BENCH_DIR)/obj -o Vlfsu_tb \
-	  $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+# the same bench at the smallest legal lane FIFO depth
+BENCH_DEPTH8_DIR := build/bench_depth8
+BENCH_DEPTH8_BIN := $(BENCH_DEPTH8_DIR)/obj/Vlfsu_tb
+BENCH_DEPTH8_RUNS := $(BENCH_RUNS)
 
-.PHONY: bench
-bench: $(BENCH_BIN)
-	@failed=0; total_start=$$(date +%s.%N); \
-	for run in $(BENCH_RUNS); do \
+bench_build = mkdir -p $(1); \
+	verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  -DFUNCTIONAL $(2) --top-module lfsu_tb -Mdir $(1)/obj -o Vlfsu_tb \
+	  $(BENCH_MODELS) $(BENCH_SOURCES) > $(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
+
+bench_run = failed=0; total_start=$$(date +%s.%N); \
+	for run in $(2); do \
 	  args=$$(echo $$run | tr ',' ' '); \
 	  name=$$(echo $$run | tr -d '+' | tr ',' '_'); \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  $(1)/obj/Vlfsu_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $(1)/$$name.log 2>&1; \
 	  code=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -1); \
+	  last=$$(grep -v '^- ' $(1)/$$name.log | tail -1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && \
-	     ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $(BENCH_DIR)/$$name.log; then \
+	     ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $(1)/$$name.log; then \
 	    printf '%-24s PASS  %6.1f s\n' "$$name" $$seconds; \
 	  else \
 	    failed=1; \
 	    printf '%-24s FAIL  %6.1f s  %s\n' "$$name" $$seconds \
-	      "$$(grep -m1 -e '^FAIL' -e '%Error' -e 'Assertion failed' $(BENCH_DIR)/$$name.log)"; \
+	      "$$(grep -m1 -e '^FAIL' -e '%Error' -e 'Assertion failed' $(1)/$$name.log)"; \
 	  fi; \
 	done; \
 	printf 'all runs %.1f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
 	exit $$failed
+
+$(BENCH_BIN): $(BENCH_SOURCES) tb/bench.mk
+	@$(call bench_build,$(BENCH_DIR))
+
+$(BENCH_DEPTH8_BIN): $(BENCH_SOURCES) tb/bench.mk
+	@$(call bench_build,$(BENCH_DEPTH8_DIR),-DLFSU_TB_DEPTH=8)
+
+.PHONY: bench bench-depth8
+bench: $(BENCH_BIN)
+	@$(call bench_run,$(BENCH_DIR),$(BENCH_RUNS))
+
+bench-depth8: $(BENCH_DEPTH8_BIN)
+	@$(call bench_run,$(BENCH_DEPTH8_DIR),$(BENCH_DEPTH8_RUNS))

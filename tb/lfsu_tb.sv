@@ -143,7 +143,13 @@ module lfsu_tb;
   logic test_mode = 1'b0;
   wire [19:0] scan_out;
 
-  lfsu_top dut (
+`ifndef LFSU_TB_DEPTH
+`define LFSU_TB_DEPTH 24
+`endif
+
+  lfsu_top #(
+    .LANE_FIFO_DEPTH (`LFSU_TB_DEPTH)
+  ) dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .pclk         (pclk),
