@@ -14,6 +14,7 @@ module lfsu_align #(
   input  wire        row_push,
   input  wire [8:0]  row_push_index,
   output wire        row_started,
+  output wire        row_read,
   output wire        row_finished,
 
   output wire [63:0] fft_data,
@@ -76,6 +77,23 @@ module lfsu_align #(
   end
 
   assign row_started = in_valid[0] & lane_between;
+
+  // A row has been read from the banks to its last sample once its eol has
+  // come back on every lane. The lanes run in lockstep, but each is counted.
+  reg [11:0] eol_count;
+
+  assign row_read = (eol_count[2:0] != 3'd0) & (eol_count[5:3] != 3'd0)
+                  & (eol_count[8:6] != 3'd0) & (eol_count[11:9] != 3'd0);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      eol_count <= 12'd0;
+    else
+      eol_count <= {eol_count[11:9] + {2'd0, in_valid[3] & in_eol[3]} - {2'd0, row_read},
+                    eol_count[8:6] + {2'd0, in_valid[2] & in_eol[2]} - {2'd0, row_read},
+                    eol_count[5:3] + {2'd0, in_valid[1] & in_eol[1]} - {2'd0, row_read},
+                    eol_count[2:0] + {2'd0, in_valid[0] & in_eol[0]} - {2'd0, row_read}};
+  end
 
   // lane FIFOs, one write pointer each and a common read pointer
   reg  [4:0] read_pointer;

@@ -129,14 +129,15 @@ module lfsu_regs (
   wire partition_done = (state == PARTITION) & done_q[target];
   wire settled = (settle == 2'd3);
 
+  // The response takes no reset. The pclk side may already have seen
+  // acknowledge when srst_n clears it, and then reads the response on its
+  // next edge, so the response must stay as it was.
   always @(posedge clk) begin
     if (!srst_n) begin
       state <= RELEASE;
       settle <= 2'd0;
       busy <= 1'b1;
       acknowledge <= 1'b0;
-      response_rdata <= 32'd0;
-      response_error <= 1'b0;
     end else begin
       if (!settled)
         settle <= settle + 2'd1;

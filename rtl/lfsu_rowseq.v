@@ -24,6 +24,7 @@ module lfsu_rowseq (
   output reg         command_page,
 
   input  wire        row_started,
+  input  wire        row_read,
   input  wire        row_finished,
 
   output wire        running,
@@ -39,45 +40,74 @@ module lfsu_rowseq (
   input  wire [3:0]  clear_flags
 );
 
-  // Frames carry a 2-bit tag. At most three tagged frames are live, from the
-  // sequencer's frame to the sensor's, so tags compare modulo 4. A frame that
-  // would make a fourth is taken without a tag: its rows are lost and its 512
-  // output rows are counted as dropped at its start.
-  reg [1:0] write_frame;
-  reg       untagged;
-  reg       untagged_open;
-  reg [3:0] frame_page;
-  reg [3:0] frame_cut;
-  reg [9:0] frame_rows [0:3];
+  // Frames carry a 4-bit tag and compare modulo 16, from the sequencer's
+  // frame to the sensor's. At a frame start, the sensor's last frame keeps
+  // its tag if the sequencer is on it or if it holds a complete row in the
+  // ring that one of its output rows needs. Otherwise it is dropped whole and
+  // the new frame takes over its tag. Each frame between the two ends then
+  // holds a slot of its own until the sequencer reaches it, so at most ten
+  // frames are live.
+  reg [15:0] frame_page;
+  reg [15:0] frame_cut;
+  reg [9:0]  frame_rows [0:15];
 
-  reg [1:0] seq_frame;
+  reg [3:0] write_frame;
+  reg [3:0] seq_frame;
   reg [8:0] seq_row;
+  wire      issue;
 
-  wire [1:0] next_frame = write_frame + 2'd1;
-  wire [1:0] frame_span = write_frame - seq_frame;
-  wire       seq_idle = (frame_span == 2'd3);
-  wire       frames_full = (frame_span == 2'd2);
-  wire       tag_frame = event_frame_begin & ~frames_full;
+  wire [3:0] next_frame = write_frame + 4'd1;
+  wire [3:0] frame_span = write_frame - seq_frame;
+  wire       seq_idle = (frame_span == 4'd15);
 
   // ring slots: tag of the row held and whether it is complete
-  reg [1:0] slot_frame [0:7];
+  reg [3:0] slot_frame [0:7];
   reg [5:0] slot_row [0:7];
   reg [7:0] slot_present;
 
-  // rows issued and not yet finished, oldest first
-  reg [1:0] flight_frame [0:3];
+  // A row completed in the last cycle is marked present in the next one.
+  // The tests below count it as present already.
+  reg       check_done;
+  reg [2:0] written_slot;
+
+  integer   slot;
+  reg [7:0] slot_complete;
+  reg       write_held;
+
+  always @(*) begin
+    slot_complete = slot_present;
+    if (check_done & row_write)
+      slot_complete[written_slot] = 1'b1;
+    write_held = 1'b0;
+    for (slot = 0; slot < 8; slot = slot + 1) begin
+      if (slot_complete[slot] && slot_frame[slot] == write_frame)
+        write_held = 1'b1;
+    end
+  end
+
+  // frame start: take over the tag of a sensor frame that the sequencer has
+  // not reached and that holds no needed row
+  wire [9:0] write_rows = event_frame_end ? event_frame_rows : frame_rows[write_frame];
+  wire       write_void = ~write_held | (write_rows < 10'd3);
+  wire       frame_reuse = event_frame_begin & ~seq_idle & (frame_span != 4'd0) & write_void;
+  wire [3:0] begin_frame = frame_reuse ? write_frame : next_frame;
+
+  // rows issued and not yet finished, oldest first. The newest read_count of
+  // them have not yet been read from the banks to their last sample.
+  reg [3:0] flight_frame [0:3];
   reg [8:0] flight_row [0:3];
   reg [1:0] flight_head;
   reg [2:0] flight_count;
+  reg [2:0] read_count;
 
   // lost-row test, first step: look up the slot that the new row would
   // take, the rows that may still need the row held there, and whether one
   // of them is in flight. Row numbers in this test carry an offset of 3, so
   // the last row kept in a cut frame (rows - 3) never goes negative.
   wire [2:0] begin_slot = event_row_index[2:0];
-  wire [1:0] held_frame = slot_frame[begin_slot];
+  wire [3:0] held_frame = slot_frame[begin_slot];
   wire [8:0] held_row = {slot_row[begin_slot], begin_slot};
-  wire       held_stale = tag_frame & (held_frame == next_frame);
+  wire       held_stale = event_frame_begin & (held_frame == begin_frame);
   wire [9:0] held_limit = frame_cut[held_frame] ? frame_rows[held_frame] : 10'd514;
   wire [9:0] held_near = {1'b0, held_row} + 10'd1;
   wire [9:0] held_reach = {1'b0, held_row} + 10'd5;
@@ -85,33 +115,43 @@ module lfsu_rowseq (
   wire [9:0] held_bound = (held_row > 9'd509) ? 10'd514 : held_reach;
   wire [9:0] held_last = (held_limit < held_bound) ? held_limit : held_bound;
 
+  // The row issued in this cycle enters the flight table only in the next,
+  // when the sequencer has already moved past it, so it is looked at here.
   integer   entry;
   reg       held_running;
-  reg [1:0] flight_age;
+  reg [1:0] read_head;
+  reg [1:0] read_age;
   reg [9:0] flight_place;
 
+  wire [9:0] issue_place = {1'b0, seq_row} + 10'd3;
+
   always @(*) begin
-    held_running = 1'b0;
+    read_head = flight_head + flight_count[1:0] - read_count[1:0];
+    held_running = issue & (seq_frame == held_frame)
+                 & (issue_place >= held_near) & (issue_place <= held_reach);
     for (entry = 0; entry < 4; entry = entry + 1) begin
-      flight_age = entry[1:0] - flight_head;
+      read_age = entry[1:0] - read_head;
       flight_place = {1'b0, flight_row[entry]} + 10'd3;
-      if (({1'b0, flight_age} < flight_count) && flight_frame[entry] == held_frame
+      if (({1'b0, read_age} < read_count) && flight_frame[entry] == held_frame
           && flight_place >= held_near && flight_place <= held_reach)
         held_running = 1'b1;
     end
   end
 
+  // a row written into this slot in this cycle is not complete
   reg       check_valid;
+  reg       check_write;
   reg [2:0] check_slot;
-  reg [1:0] check_frame;
+
+  wire begin_taken = check_valid & check_write & (check_slot == begin_slot);
+
+  reg [3:0] check_frame;
   reg [5:0] check_row_high;
-  reg       check_untagged;
   reg       check_present;
-  reg [1:0] check_held_frame;
+  reg [3:0] check_held_frame;
   reg [9:0] check_low;
   reg [9:0] check_last;
   reg       check_running;
-  reg       check_done;
   reg       check_short;
 
   always @(posedge clk or negedge rst_n) begin
@@ -129,10 +169,9 @@ module lfsu_rowseq (
   always @(posedge clk) begin
     if (event_row_begin) begin
       check_slot <= begin_slot;
-      check_frame <= event_frame_begin ? next_frame : write_frame;
+      check_frame <= event_frame_begin ? begin_frame : write_frame;
       check_row_high <= event_row_index[8:3];
-      check_untagged <= event_frame_begin ? frames_full : untagged;
-      check_present <= slot_present[begin_slot] & ~held_stale;
+      check_present <= slot_complete[begin_slot] & ~held_stale & ~begin_taken;
       check_held_frame <= held_frame;
       check_low <= held_low;
       check_last <= held_last;
@@ -142,21 +181,24 @@ module lfsu_rowseq (
 
   // lost-row test, second step: is the held row still needed by an output
   // row that is neither finished nor due to be dropped
-  wire [1:0] held_distance = check_held_frame - seq_frame;
+  wire [3:0] held_distance = check_held_frame - seq_frame;
 
   wire held_waiting = ~seq_idle & (check_low <= check_last)
-                    & (((held_distance == 2'd0) & ({1'b0, seq_row} + 10'd3 <= check_last))
-                       | ((held_distance != 2'd0) & (held_distance <= frame_span)));
+                    & (((held_distance == 4'd0) & ({1'b0, seq_row} + 10'd3 <= check_last))
+                       | ((held_distance != 4'd0) & (held_distance <= frame_span)));
 
-  wire check_write = ~check_untagged & ~(check_present & (held_waiting | check_running));
+  always @(*)
+    check_write = ~(check_present & (held_waiting | check_running));
+
   wire check_lost = check_valid & ~check_write;
   wire short_lost = check_short & row_write;
 
   // readiness view: the sensor's row and frame ends, 6 cycles after the port
   reg [4:0] delay_row_end;
   reg [4:0] delay_frame_begin;
+  reg [4:0] delay_frame_reuse;
   reg [4:0] delay_frame_end;
-  reg [1:0] view_frame;
+  reg [3:0] view_frame;
   reg       view_open;
   reg [9:0] view_rows;
 
@@ -164,17 +206,20 @@ module lfsu_rowseq (
     if (!rst_n) begin
       delay_row_end <= 5'd0;
       delay_frame_begin <= 5'd0;
+      delay_frame_reuse <= 5'd0;
       delay_frame_end <= 5'd0;
-      view_frame <= 2'd3;
+      view_frame <= 4'd15;
       view_open <= 1'b0;
       view_rows <= 10'd0;
     end else begin
-      delay_row_end <= {delay_row_end[3:0], (event_row_done | event_row_short) & ~untagged};
-      delay_frame_begin <= {delay_frame_begin[3:0], tag_frame};
-      delay_frame_end <= {delay_frame_end[3:0], event_frame_end & ~untagged};
+      delay_row_end <= {delay_row_end[3:0], event_row_done | event_row_short};
+      delay_frame_begin <= {delay_frame_begin[3:0], event_frame_begin};
+      delay_frame_reuse <= {delay_frame_reuse[3:0], frame_reuse};
+      delay_frame_end <= {delay_frame_end[3:0], event_frame_end};
 
       if (delay_frame_begin[4]) begin
-        view_frame <= view_frame + 2'd1;
+        if (!delay_frame_reuse[4])
+          view_frame <= view_frame + 4'd1;
         view_open <= 1'b1;
         view_rows <= 10'd0;
       end else begin
@@ -187,9 +232,11 @@ module lfsu_rowseq (
   end
 
   // sequencer: judge the current row, act on it in the next cycle
-  wire [1:0] view_distance = view_frame - seq_frame;
-  wire       view_waiting = (view_distance == 2'd3);
-  wire       view_ended = ~view_waiting & ((view_distance != 2'd0) | ~view_open);
+  // The view of a frame whose tag was just taken over still shows the
+  // dropped frame, so the sequencer waits until it shows the new one.
+  wire [3:0] view_distance = view_frame - seq_frame;
+  wire       view_waiting = (view_distance == 4'd15) | ((view_distance == 4'd0) & (|delay_frame_reuse));
+  wire       view_ended = ~view_waiting & ((view_distance != 4'd0) | ~view_open);
   wire [9:0] need_row = (seq_row > 9'd509) ? 10'd511 : {1'b0, seq_row} + 10'd2;
   wire       row_ready = view_ended | (~view_waiting & (view_rows > need_row));
   wire       row_cut = view_ended & frame_cut[seq_frame] & ({1'b0, seq_row} + 10'd2 >= frame_rows[seq_frame]);
@@ -220,7 +267,7 @@ module lfsu_rowseq (
   // The partition holds one running row and one queued command, and a row
   // may wait in the queue for its node buffer. A row is therefore issued
   // only when every earlier row has shown its first sample in partition 0.
-  wire issue = judged & ~judged_cut & judged_ready & judged_present
+  assign issue = judged & ~judged_cut & judged_ready & judged_present
              & ~unstarted & ~flight_count[2];
   wire drop = judged & ~judged_cut & judged_ready & ~judged_present;
   wire bulk_drop = judged & judged_cut;
@@ -242,11 +289,11 @@ module lfsu_rowseq (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seq_frame <= 2'd0;
+      seq_frame <= 4'd0;
       seq_row <= 9'd0;
       seq_first <= 1'b1;
     end else if (bulk_drop | ((issue | drop) & (seq_row == 9'd511))) begin
-      seq_frame <= seq_frame + 2'd1;
+      seq_frame <= seq_frame + 4'd1;
       seq_row <= 9'd0;
       seq_first <= 1'b1;
     end else if (issue | drop) begin
@@ -291,8 +338,10 @@ module lfsu_rowseq (
     if (!rst_n) begin
       flight_head <= 2'd0;
       flight_count <= 3'd0;
+      read_count <= 3'd0;
     end else begin
       flight_count <= flight_count + {2'd0, issue} - {2'd0, row_finished};
+      read_count <= read_count + {2'd0, issue} - {2'd0, row_read};
       if (row_finished)
         flight_head <= flight_head + 2'd1;
     end
@@ -308,9 +357,6 @@ module lfsu_rowseq (
   end
 
   // frame table, slot tags and the written flag of the current row
-  integer   slot;
-  reg [2:0] written_slot;
-
   always @(posedge clk) begin
     if (check_valid)
       written_slot <= check_slot;
@@ -318,31 +364,17 @@ module lfsu_rowseq (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_frame <= 2'd3;
-      untagged <= 1'b0;
-      untagged_open <= 1'b0;
-      frame_cut <= 4'd0;
+      write_frame <= 4'd15;
+      frame_cut <= 16'd0;
       slot_present <= 8'd0;
       row_write <= 1'b0;
     end else begin
-      if (event_frame_end) begin
-        untagged_open <= 1'b0;
-        if (!untagged)
-          frame_cut[write_frame] <= (event_frame_rows != 10'd512);
-      end
+      if (event_frame_end)
+        frame_cut[write_frame] <= (event_frame_rows != 10'd512);
 
       if (event_frame_begin) begin
-        untagged <= frames_full;
-        untagged_open <= frames_full;
-        if (!frames_full) begin
-          write_frame <= next_frame;
-          frame_cut[next_frame] <= 1'b0;
-        end
-      end
-
-      for (slot = 0; slot < 8; slot = slot + 1) begin
-        if (tag_frame && slot_frame[slot] == next_frame)
-          slot_present[slot] <= 1'b0;
+        write_frame <= begin_frame;
+        frame_cut[begin_frame] <= 1'b0;
       end
 
       if (check_done & row_write)
@@ -353,14 +385,19 @@ module lfsu_rowseq (
         if (check_write)
           slot_present[check_slot] <= 1'b0;
       end
+
+      for (slot = 0; slot < 8; slot = slot + 1) begin
+        if (event_frame_begin && slot_frame[slot] == begin_frame)
+          slot_present[slot] <= 1'b0;
+      end
     end
   end
 
   always @(posedge clk) begin
-    if (event_frame_end && !untagged)
+    if (event_frame_end)
       frame_rows[write_frame] <= event_frame_rows;
-    if (tag_frame)
-      frame_page[next_frame] <= event_page;
+    if (event_frame_begin)
+      frame_page[begin_frame] <= event_page;
     if (check_valid && check_write) begin
       slot_frame[check_slot] <= check_frame;
       slot_row[check_slot] <= check_row_high;
@@ -382,7 +419,7 @@ module lfsu_rowseq (
     end else begin
       lost_step <= {1'b0, check_lost} + {1'b0, short_lost};
       dropped_step <= (bulk_drop ? 11'd512 - {2'd0, seq_row} : {10'd0, drop})
-                    + ((event_frame_begin & frames_full) ? 11'd512 : 11'd0);
+                    + (frame_reuse ? 11'd512 : 11'd0);
       frame_step <= event_frame_begin;
     end
   end
@@ -418,7 +455,7 @@ module lfsu_rowseq (
     end
   end
 
-  assign running = ~seq_idle | (flight_count != 3'd0) | untagged_open;
+  assign running = ~seq_idle | (flight_count != 3'd0);
 
   // Assertions are judged only after this module has seen its reset: a simulation
   // that starts its registers at ones or at random values has no defined state
@@ -436,6 +473,9 @@ module lfsu_rowseq (
       assert (!(issue && flight_count[2]));
       assert (!(row_finished && flight_count == 3'd0));
       assert (!(row_started && !unstarted));
+      assert (!(row_read && read_count == 3'd0));
+      assert (read_count <= flight_count);
+      assert (seq_idle || frame_span <= 4'd9);
     end
   end
 

@@ -140,6 +140,7 @@ module lfsu_top #(
   wire        command_sof;
   wire        command_page;
   wire        row_started;
+  wire        row_read;
   wire        row_finished;
   wire        running;
   wire        page_active;
@@ -173,6 +174,7 @@ module lfsu_top #(
     .command_sof       (command_sof),
     .command_page      (command_page),
     .row_started       (row_started),
+    .row_read          (row_read),
     .row_finished      (row_finished),
     .running           (running),
     .page_active       (page_active),
@@ -241,6 +243,7 @@ module lfsu_top #(
     .row_push       (command_start),
     .row_push_index (command_row),
     .row_started    (row_started),
+    .row_read       (row_read),
     .row_finished   (row_finished),
     .fft_data       (fft_data),
     .fft_valid      (fft_valid),

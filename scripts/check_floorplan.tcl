@@ -42,12 +42,8 @@ foreach inst [$block getInsts] {
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $area / $core_area}]
 set target [expr {100.0 * $::env(PART_UTILIZATION)}]
-set text [format "%.1f%% of the core (cells and SRAMs), target %.0f%%" $utilization $target]
-if {[info exists ::env(PART_RTL_FROZEN)] && $::env(PART_RTL_FROZEN)} {
-  verdict utilization [expr {$utilization <= $target + 1.0}] "$text, at most 1 point above"
-} else {
-  verdict utilization 1 "$text, reported only until RTL freeze"
-}
+set text [format "%.1f%% of the core (cells and SRAMs), target %.0f%% within 1 point" $utilization $target]
+verdict utilization [expr {abs($utilization - $target) <= 1.0}] $text
 
 # keep-outs: no cell within the halo of an SRAM
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
