@@ -403,7 +403,7 @@ Clocks and resets
      - 20 ns, asynchronous to ``clk``
      - 40 ns
 
-``pclk`` needs no phase or frequency relation to ``clk``.
+``pclk`` may have any period of 20 ns or more, with no phase relation to ``clk``.
 Every APB access crosses into the ``clk`` domain through a four-phase handshake, and every engine register is in the ``clk`` domain.
 Each port belongs to the clock named in the port tables above, and the chip must drive it from that clock's domain.
 

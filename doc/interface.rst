@@ -37,7 +37,7 @@ In ``shift`` every port has a budget of 10 ns of the 40 ns clock.
      - 1
      - 
      - 
-     - APB clock, 20 ns, asynchronous to ``clk``
+     - APB clock of any period of 20 ns or more, with no phase relation to ``clk``
    * - ``presetn``
      - in
      - 1
@@ -253,7 +253,7 @@ This includes 0x0014 to 0x0FFF, the partition offsets other than 0x00 and 0x04, 
    * - Field
      - Function
    * - ``ENABLE``
-     - Sampled at every frame start. A frame that starts while it is 1 is processed, and a frame that starts while it is 0 is ignored entirely. Clearing it lets the current frame finish.
+     - Sampled at every frame start. A frame that starts while it is 1 is processed, and a frame that starts while it is 0 is ignored entirely. A frame start while it is 0 still ends an enabled frame that it cuts, as an early frame start, and sets ``EARLY_SOF`` and ``SHORT_LINE`` for that frame as their rules state. Clearing it lets the current frame finish.
    * - ``PAGE_REQ``
      - Map page for the frames that start while it holds this value. The page is latched at the frame start and used by every output row of that frame.
    * - ``RUNNING``
@@ -263,9 +263,9 @@ This includes 0x0014 to 0x0FFF, the partition offsets other than 0x00 and 0x04, 
    * - ``SHORT_LINE``
      - Set when a row of an enabled frame received a row start before its beat 259.
    * - ``LONG_LINE``
-     - Set when a row of an enabled frame received beats after its beat 259.
+     - Set when a row of an enabled frame received beats after its beat 259. Rows after row 511 set ``EXTRA_ROW`` and no other flag.
    * - ``EARLY_SOF``
-     - Set when a frame start arrived before the enabled frame had received 512 complete or short rows.
+     - Set when a frame start arrived before the enabled frame had received 512 complete or short rows. A frame start that cuts row 511 makes it a short row and does not set ``EARLY_SOF``.
    * - ``EXTRA_ROW``
      - Set when a row start arrived after row 511 of an enabled frame without a frame start.
    * - ``LOST_ROWS``
@@ -275,7 +275,7 @@ This includes 0x0014 to 0x0FFF, the partition offsets other than 0x00 and 0x04, 
    * - ``FRAME_COUNT``
      - Enabled frames started. Saturates at 0xFFFF.
    * - ``WINDOW_BASE``
-     - Window base B in beats for the next enabled frame. Writes above 128 store 128, and a read returns the stored value.
+     - Window base B in beats for the next enabled frame. A write of a value above 128 in bits 7:0 stores 128, and a read returns the stored value.
    * - ``WINDOW_ACTIVE``
      - Window base taken by the partition at the last enabled frame start.
    * - ``MAP``
@@ -303,10 +303,10 @@ Accesses are carried out one at a time, in the order of the bus.
      - Response
    * - Unmapped address
      - ``apb_pslverr`` high, write ignored, ``apb_prdata`` 0. The number of wait states is not specified.
-   * - ``clk`` domain in reset, or not yet idle after it, when the access starts
-     - Ends in its first access-phase cycle with ``apb_pslverr`` high, write ignored, ``apb_prdata`` 0. No request reaches the ``clk`` domain.
+   * - ``clk`` domain in reset, as the ``pclk`` side sees it, when the access starts
+     - Ends in its second access-phase cycle with ``apb_pslverr`` high, write ignored, ``apb_prdata`` 0. No request reaches the ``clk`` domain.
    * - ``rst_n`` asserted while the access waits
-     - Ends with ``apb_pslverr`` high within 3 ``pclk`` cycles of ``rst_n`` falling, ``apb_prdata`` 0. A write may or may not have been carried out (see Resets).
+     - Ends with ``apb_pslverr`` high within 4 ``pclk`` cycles of ``rst_n`` falling, ``apb_prdata`` 0. A write may or may not have been carried out (see Resets). An access whose ``clk`` side had already answered when ``rst_n`` fell may instead end normally, with the data that it read.
 
 No other access gets ``apb_pslverr``.
 While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low and no transfer is accepted.
@@ -523,7 +523,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Sensor source row against a slot still needed (overrun)
      - The row is lost: not written, its slot keeps its old row, and ``LOST_ROWS`` counts it. Every output row that needs it is dropped without a beat at the FFT port and counted in ``DROPPED_ROWS``. ``fft_row`` names every spectrum that is sent, so no later spectrum shifts. The decision may fall either way for a row within a few cycles of the boundary, and either outcome is correct.
    * - Short line
-     - The row is counted in ``LOST_ROWS``, its slot is marked empty, and ``SHORT_LINE`` is set. The new row starts at the beat with ``sensor_sol`` or ``sensor_sof`` and counts towards the 512 rows of the frame.
+     - The row is counted in ``LOST_ROWS``, its slot is marked empty, and ``SHORT_LINE`` is set. The new row starts at the beat with ``sensor_sol`` or ``sensor_sof`` and counts towards the 512 rows of the frame. A lost row that is also short is counted once, and its slot keeps its old row.
    * - Long line
      - Beats after beat 259 are ignored until the next row start, and ``LONG_LINE`` is set. The row itself is complete.
    * - Early frame start
@@ -557,9 +557,9 @@ Resets
    * - Case
      - Outcome
    * - ``rst_n`` alone, in mid-traffic
-     - Every ``clk`` register returns to its reset value at once, and the engine is disabled. ``fft_valid`` falls at once, also in the middle of a spectrum, so the FFT block must discard a spectrum without ``fft_eol``. Sensor beats are ignored while the reset lasts. An APB access waiting in the ``clk`` domain ends with ``apb_pslverr``. A map write in flight is carried out completely or not at all, and no other word changes. The map contents are kept, and ``WINDOW_BASE``, ``WINDOW_ACTIVE``, ``CTRL`` and the counters return to 0.
+     - Every ``clk`` register returns to its reset value at once, and the engine is disabled. ``fft_valid`` falls at once, also in the middle of a spectrum, so the FFT block must discard a spectrum without ``fft_eol``. Sensor beats are ignored while the reset lasts. An APB access that waits ends as stated in APB3 behaviour, Error responses. A map write in flight is carried out completely or not at all, and no other word changes. The map contents are kept, and ``WINDOW_BASE``, ``WINDOW_ACTIVE``, ``CTRL`` and the counters return to 0.
    * - Access starting in the first ``pclk`` cycle after ``rst_n`` rises
-     - Ends at once with ``apb_pslverr``, because the ``pclk`` side still shows the ``clk`` domain in reset. Accesses that start up to 6 ``pclk`` cycles after ``rst_n`` rises end either this way or normally. Later accesses are served normally.
+     - Depending on the phase of the two clocks, ends with ``apb_pslverr`` after one wait state, or waits until the ``clk`` side is idle and is then served normally. Accesses that start up to 6 ``pclk`` cycles after ``rst_n`` rises end in either of these ways. Later accesses are served normally.
    * - Sensor beat in the first ``clk`` cycle after ``rst_n`` rises
      - Ignored, as every beat until the first enabled frame start.
    * - Restart after ``rst_n``

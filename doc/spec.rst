@@ -212,7 +212,7 @@ Normal operation
 ----------------
 
 A source row is complete at its beat 259.
-Output row r of a frame is ready when source row min(r + 2, 511) of that frame was completed at least 6 cycles earlier, or when the source rows of the frame have ended because a later frame has started.
+Output row r of a frame is ready when source row min(r + 2, 511) of that frame was completed or cut short at least 6 cycles earlier, or when the source rows of the frame have ended because a later frame has started.
 The sequencer reaches output rows in order, and rows of one frame before those of the next.
 A ready row is sent to the partitions if all its source rows are present in their slots, and dropped otherwise.
 The write path is a fixed pipeline of 6 cycles, and the sequencer counts on it instead of a handshake.
@@ -233,6 +233,7 @@ Frames
 ``CTRL.ENABLE`` is sampled at each frame start.
 A frame that starts while it is 0 is ignored entirely.
 It writes nothing, starts no output rows, is not counted and sets no status flag.
+A frame start while it is 0 still ends an enabled frame that it cuts, as an early frame start, and sets ``STATUS.EARLY_SOF`` and ``STATUS.SHORT_LINE`` for that frame as their rules state.
 Beats before the first frame start after reset are ignored.
 
 Source row w of frame F is written into slot w mod 8 when its first beat is at the sensor port register, unless that slot holds a row that an unfinished output row still needs (see below).
@@ -262,13 +263,13 @@ Line and frame errors
    * - Case
      - Behaviour
    * - Short line
-     - A row that receives ``sensor_sol`` or ``sensor_sof`` before its beat 259 is short. It is counted in ``LOST_ROWS``, its slot is marked empty and ``STATUS.SHORT_LINE`` is set. It counts towards the 512 rows of the frame.
+     - A row that receives ``sensor_sol`` or ``sensor_sof`` before its beat 259 is short. It is counted in ``LOST_ROWS``, its slot is marked empty and ``STATUS.SHORT_LINE`` is set. It counts towards the 512 rows of the frame. A lost row that is also short is counted once, and its slot keeps its old row.
    * - Long line
      - Beats after beat 259 and before the next row start are ignored and ``STATUS.LONG_LINE`` is set.
    * - Extra rows
-     - Rows after row 511 without a frame start are ignored and not counted, and ``STATUS.EXTRA_ROW`` is set. A missing frame start therefore loses the whole frame that follows.
+     - Rows after row 511 without a frame start are ignored and not counted, and they set ``STATUS.EXTRA_ROW`` and no other flag. A missing frame start therefore loses the whole frame that follows.
    * - Early frame start
-     - A frame start that arrives when the enabled frame has received fewer than 512 complete or short rows sets ``STATUS.EARLY_SOF``. The rows that never came are absent.
+     - A frame start that arrives when the enabled frame has received fewer than 512 complete or short rows sets ``STATUS.EARLY_SOF``. The rows that never came are absent. A frame start that cuts row 511 makes it a short row and does not set ``STATUS.EARLY_SOF``.
 
 After an early frame start the source rows of the cut frame have ended, so all its remaining output rows become ready.
 Rows whose source rows all arrived are computed normally.
@@ -342,7 +343,8 @@ The ``pclk`` side keeps ``apb_pready`` low until it sees ack, then drops req and
 After its own reset it trusts busy only once the synchronizer has been clocked twice, because the synchronizer comes out of reset showing idle.
 The ``clk`` side serves a request only after it has seen req low since its own reset.
 The ``pclk`` side also synchronizes ``rst_n`` itself.
-While that shows the ``clk`` domain in reset, and until busy shows the ``clk`` side idle after it, every access ends at once with ``apb_pslverr`` and no request is raised.
+While that shows the ``clk`` domain in reset, every access ends with ``apb_pslverr`` after one wait state and no request is raised.
+Once it shows the reset released, an access waits for busy low.
 
 ``lfsu_regs`` decodes the address, serves the engine registers itself and sends partition accesses over the configuration bus, one outstanding request for each partition.
 In the partition, ``lfsu_mapsched`` serves the map SRAM with fixed priority: the sample pipeline first, then the grid reads, then the configuration bus.
