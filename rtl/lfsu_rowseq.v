@@ -54,7 +54,6 @@ module lfsu_rowseq (
   reg [3:0] write_frame;
   reg [3:0] seq_frame;
   reg [8:0] seq_row;
-  wire      issue;
 
   wire [3:0] next_frame = write_frame + 4'd1;
   wire [3:0] frame_span = write_frame - seq_frame;
@@ -100,10 +99,10 @@ module lfsu_rowseq (
   reg [2:0] flight_count;
   reg [2:0] read_count;
 
-  // lost-row test, first step: look up the slot that the new row would
-  // take, the rows that may still need the row held there, and whether one
-  // of them is in flight. Row numbers in this test carry an offset of 3, so
-  // the last row kept in a cut frame (rows - 3) never goes negative.
+  // lost-row test, first step: look up the slot that the new row would take
+  // and the rows that may still need the row held there. Row numbers in this
+  // test carry an offset of 3, so the last row kept in a cut frame (rows - 3)
+  // never goes negative.
   wire [2:0] begin_slot = event_row_index[2:0];
   wire [3:0] held_frame = slot_frame[begin_slot];
   wire [8:0] held_row = {slot_row[begin_slot], begin_slot};
@@ -114,29 +113,6 @@ module lfsu_rowseq (
   wire [9:0] held_low = (held_row < 9'd2) ? 10'd3 : held_near;
   wire [9:0] held_bound = (held_row > 9'd509) ? 10'd514 : held_reach;
   wire [9:0] held_last = (held_limit < held_bound) ? held_limit : held_bound;
-
-  // The row issued in this cycle enters the flight table only in the next,
-  // when the sequencer has already moved past it, so it is looked at here.
-  integer   entry;
-  reg       held_running;
-  reg [1:0] read_head;
-  reg [1:0] read_age;
-  reg [9:0] flight_place;
-
-  wire [9:0] issue_place = {1'b0, seq_row} + 10'd3;
-
-  always @(*) begin
-    read_head = flight_head + flight_count[1:0] - read_count[1:0];
-    held_running = issue & (seq_frame == held_frame)
-                 & (issue_place >= held_near) & (issue_place <= held_reach);
-    for (entry = 0; entry < 4; entry = entry + 1) begin
-      read_age = entry[1:0] - read_head;
-      flight_place = {1'b0, flight_row[entry]} + 10'd3;
-      if (({1'b0, read_age} < read_count) && flight_frame[entry] == held_frame
-          && flight_place >= held_near && flight_place <= held_reach)
-        held_running = 1'b1;
-    end
-  end
 
   // a row written into this slot in this cycle is not complete
   reg       check_valid;
@@ -151,7 +127,8 @@ module lfsu_rowseq (
   reg [3:0] check_held_frame;
   reg [9:0] check_low;
   reg [9:0] check_last;
-  reg       check_running;
+  reg [9:0] check_near;
+  reg [9:0] check_reach;
   reg       check_short;
 
   always @(posedge clk or negedge rst_n) begin
@@ -175,12 +152,33 @@ module lfsu_rowseq (
       check_held_frame <= held_frame;
       check_low <= held_low;
       check_last <= held_last;
-      check_running <= held_running;
+      check_near <= held_near;
+      check_reach <= held_reach;
     end
   end
 
   // lost-row test, second step: is the held row still needed by an output
-  // row that is neither finished nor due to be dropped
+  // row that is neither read to its last sample nor due to be dropped. The
+  // flight table and the sequencer are looked at in the same cycle, so that
+  // a row issued in between is seen by one of them.
+  integer   entry;
+  reg       held_running;
+  reg [1:0] read_head;
+  reg [1:0] read_age;
+  reg [9:0] flight_place;
+
+  always @(*) begin
+    read_head = flight_head + flight_count[1:0] - read_count[1:0];
+    held_running = 1'b0;
+    for (entry = 0; entry < 4; entry = entry + 1) begin
+      read_age = entry[1:0] - read_head;
+      flight_place = {1'b0, flight_row[entry]} + 10'd3;
+      if (({1'b0, read_age} < read_count) && flight_frame[entry] == check_held_frame
+          && flight_place >= check_near && flight_place <= check_reach)
+        held_running = 1'b1;
+    end
+  end
+
   wire [3:0] held_distance = check_held_frame - seq_frame;
 
   wire held_waiting = ~seq_idle & (check_low <= check_last)
@@ -188,7 +186,7 @@ module lfsu_rowseq (
                        | ((held_distance != 4'd0) & (held_distance <= frame_span)));
 
   always @(*)
-    check_write = ~(check_present & (held_waiting | check_running));
+    check_write = ~(check_present & (held_waiting | held_running));
 
   wire check_lost = check_valid & ~check_write;
   wire short_lost = check_short & row_write;
@@ -267,7 +265,7 @@ module lfsu_rowseq (
   // The partition holds one running row and one queued command, and a row
   // may wait in the queue for its node buffer. A row is therefore issued
   // only when every earlier row has shown its first sample in partition 0.
-  assign issue = judged & ~judged_cut & judged_ready & judged_present
+  wire issue = judged & ~judged_cut & judged_ready & judged_present
              & ~unstarted & ~flight_count[2];
   wire drop = judged & ~judged_cut & judged_ready & ~judged_present;
   wire bulk_drop = judged & judged_cut;
