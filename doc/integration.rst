@@ -439,7 +439,7 @@ Both resets are active low, asserted asynchronously and released through two-sta
    * - Reset
      - Outcome
    * - ``rst_n``
-     - Every ``clk`` register returns to its reset value at once and the engine is disabled. ``fft_valid`` falls at once, also in the middle of a spectrum, so the FFT block must discard a spectrum without ``fft_eol``. Sensor beats are ignored. An APB access waiting in the ``clk`` domain, and every access that starts during the reset, ends with ``apb_pslverr``. The map contents are kept, and ``CTRL``, ``WINDOW_BASE``, ``WINDOW_ACTIVE`` and the counters return to 0.
+     - Every ``clk`` register returns to its reset value at once and the engine is disabled. ``fft_valid`` falls at once, also in the middle of a spectrum, so the FFT block must discard a spectrum without ``fft_eol``. Sensor beats are ignored. An APB access waiting in the ``clk`` domain, and every access that starts during the reset, ends with ``apb_pslverr``, unless the ``clk`` side had already answered it, in which case it may end normally with the data that it read. The map contents are kept, and ``CTRL``, ``WINDOW_BASE``, ``WINDOW_ACTIVE`` and the counters return to 0.
    * - ``presetn``
      - The APB slave returns to idle and the access in flight gets no response. That access is carried out completely or not at all in the ``clk`` domain. The datapath, the registers and the FFT port are not affected.
 

@@ -515,19 +515,19 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - ``WINDOW_BASE`` write against the frame start
      - A write whose APB access has ended at least 16 ``clk`` cycles before the beat with ``sensor_sof`` is at the port takes effect at that frame. A closer write takes effect at that frame or the next. ``WINDOW_ACTIVE`` read at that time returns the old or the new base.
    * - Bank write against bank read
-     - Never on one word, because a source row is written only into a slot that no unfinished output row needs. Reads and writes of different words of a bank in one cycle are normal.
+     - Never on one word, because a source row is written only into a slot whose row no output row still needs. Reads and writes of different words of a bank in one cycle are normal.
    * - Counter clear against an event
      - Order free. After a write to a counter in the cycle of an event, the counter reads 0 or 1.
    * - w1c of a flag against a new event
      - Order free. The flag reads 0 or 1 afterwards.
    * - Sensor source row against a slot still needed (overrun)
-     - The row is lost: not written, its slot keeps its old row, and ``LOST_ROWS`` counts it. Every output row that needs it is dropped without a beat at the FFT port and counted in ``DROPPED_ROWS``. ``fft_row`` names every spectrum that is sent, so no later spectrum shifts. The decision may fall either way for a row within a few cycles of the boundary, and either outcome is correct.
+     - The row is lost: not written, its slot keeps its old row, and ``LOST_ROWS`` counts it. Every output row that needs it is dropped without a beat at the FFT port and counted in ``DROPPED_ROWS``. ``fft_row`` names every spectrum that is sent, so no later spectrum shifts. The decision may fall either way for a row whose slot is released up to 2 cycles away from this boundary, and either outcome is correct.
    * - Short line
      - The row is counted in ``LOST_ROWS``, its slot is marked empty, and ``SHORT_LINE`` is set. The new row starts at the beat with ``sensor_sol`` or ``sensor_sof`` and counts towards the 512 rows of the frame. A lost row that is also short is counted once, and its slot keeps its old row.
    * - Long line
      - Beats after beat 259 are ignored until the next row start, and ``LONG_LINE`` is set. The row itself is complete.
    * - Early frame start
-     - ``EARLY_SOF`` is set. Output rows of the cut frame whose source rows all arrived are sent. The others are dropped and counted, and their slots are freed at once for the new frame. A frame cut after row 300 sends rows 0 to 298 and drops rows 299 to 511.
+     - ``EARLY_SOF`` is set. Output rows of the cut frame whose source rows all arrived are sent. The others are dropped and counted, and their slots are freed at once for the new frame. A frame cut after row 300 sends rows 0 to 298 and drops rows 299 to 511. Any number of frame starts may follow each other, also during a stall, and each frame's rows are written wherever their slots are free.
    * - Missing frame start
      - Rows after row 511 are ignored and not counted, and ``EXTRA_ROW`` is set. The frame that lacks its start is lost as a whole, and the engine resumes at the next ``sensor_sof``.
    * - Beats before the first frame start after reset

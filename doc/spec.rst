@@ -226,6 +226,7 @@ While a row runs, the partition interpolates the grid for the queued row into it
 A row takes 256 sample cycles, not counting held cycles, and at most one more cycle to switch to the queued row.
 
 An output row is finished when its beat with ``fft_eol`` is accepted at the FFT port, or when it is dropped.
+It is read when its last sample has come back to the aligner on every lane (``row_read``), which is after its last bank read and at least 2 cycles before it can be finished.
 
 Frames
 ------
@@ -236,18 +237,19 @@ It writes nothing, starts no output rows, is not counted and sets no status flag
 A frame start while it is 0 still ends an enabled frame that it cuts, as an early frame start, and sets ``STATUS.EARLY_SOF`` and ``STATUS.SHORT_LINE`` for that frame as their rules state.
 Beats before the first frame start after reset are ignored.
 
-Source row w of frame F is written into slot w mod 8 when its first beat is at the sensor port register, unless that slot holds a row that an unfinished output row still needs (see below).
+Source row w of frame F is written into slot w mod 8 when its first beat is at the sensor port register, unless that slot holds a row that an output row still needs (see below).
 A frame takes its page and window bases at its frame start.
 The write side takes the window base with ``pix_sof``, and the read side works in window columns, so it needs no base.
 
 Lost and dropped rows
 ---------------------
 
-A source row (F, w) is lost when, as its first beat is at the port register, slot w mod 8 holds a row (F', o) that an unfinished output row needs.
-That is the case when some output row (F', r) with o − 2 ≤ r ≤ o + 2 has been neither finished nor dropped.
+A source row (F, w) is lost when, as its first beat is at the port register, slot w mod 8 holds a complete row (F', o) that an output row still needs.
+That is the case when some output row (F', r) with o − 2 ≤ r ≤ o + 2 has been neither read nor dropped.
 Rows due to be dropped after an early frame start count as dropped.
 A lost row is not written at all, its slot keeps its old tag and ``LOST_ROWS`` is incremented.
-The decision may be taken a few cycles away from this boundary. This is safe, because a row's last bank read happens several cycles before its ``fft_eol`` can be accepted, and a new row's first bank write happens at least 10 cycles after its first beat is at the port register.
+The decision is taken up to 2 cycles away from this boundary: it reads the slot and whether its row is complete 1 cycle after it, and the rows in flight, the rows read and the sequencer's position 2 cycles after it.
+This is safe, because a row counts as read only after its last bank read, and a new row's first bank write happens at least 10 cycles after its first beat is at the port register.
 
 An output row that needs a lost or absent source row is dropped when the sequencer reaches it and ``DROPPED_ROWS`` is incremented.
 A dropped row produces no beat at the FFT port.
@@ -275,8 +277,12 @@ After an early frame start the source rows of the cut frame have ended, so all i
 Rows whose source rows all arrived are computed normally.
 The others are dropped in bulk as the sequencer reaches them, each counted in ``DROPPED_ROWS``, and they count as finished at once, so their slots are free for the new frame.
 For example, when a frame is cut after its row 300, output rows 0 to 298 are computed and rows 299 to 511 are dropped, which adds 213 to ``DROPPED_ROWS``.
+The sequencer drops a row in 2 cycles, and the remaining rows of a cut frame in one step.
 
-The slot comparisons use a frame tag of at least 2 bits with modular compares, so they stay correct for any stall length.
+Frames carry a 4-bit tag, and the slot and flight comparisons are modulo 16.
+At a frame start, the previous enabled frame keeps its tag if the sequencer has reached it, or if it holds a complete source row that one of its output rows needs, which is every complete row of a frame of 3 rows or more.
+Otherwise none of its output rows can be sent, so it is dropped whole at once, its 512 output rows are counted in ``DROPPED_ROWS``, and the new frame takes over its tag.
+Each live frame between the sequencer's frame and the sensor's frame then holds a slot of its own until the sequencer reaches it, so at most ten frames are live, and the tags stay correct for any number of frame starts and any stall length.
 
 Flow control
 ============
@@ -336,7 +342,7 @@ No register lives in the ``pclk`` domain.
      - High from acceptance of a request until the access is done and req has been seen low. It is also high while the ``clk`` domain is in reset and until the ``clk`` side has seen req low after that reset.
    * - ack
      - ``clk`` to ``pclk``
-     - High while the access is done and req is still high. Read data and error are held stable while ack is high.
+     - High while the access is done and req is still high. Read data and error have no reset and stay stable from the rise of ack until the next access ends, also through a reset of the ``clk`` domain, since the ``pclk`` side may have seen ack just before that reset cleared it.
 
 Each of the three signals passes a 2-flop synchronizer.
 The ``pclk`` side keeps ``apb_pready`` low until it sees ack, then drops req and starts no new request until it sees busy low.
@@ -381,7 +387,7 @@ No traffic can meet that cycle, because the engine stays disabled until software
 
 A reset of the ``clk`` domain alone returns the datapath and every register to its reset value and keeps the SRAM contents.
 The engine is then disabled.
-While the reset lasts, sensor beats are ignored, ``fft_valid`` is low and every APB access ends at once with ``apb_pslverr``.
+While the reset lasts, sensor beats are ignored, ``fft_valid`` is low and every APB access ends with ``apb_pslverr`` as stated in Configuration.
 Software then sets the windows and ``CTRL.ENABLE`` again, and the engine starts at the next frame start.
 
 A reset of the ``pclk`` domain alone returns the APB slave to idle and changes nothing in the ``clk`` domain.
@@ -606,12 +612,15 @@ Ring slack
 ----------
 
 Let E(s) be the cycle of beat 259 of source row s at the port register.
-At full rate without gaps, source row r + 6 starts at E(r + 2) + 781.
-Output row r is ready at E(r + 2) + 6 and must be finished before row r + 6 starts.
-A row takes 256 sample cycles plus a latency from ``row_start`` to the acceptance of its ``fft_eol``, estimated at about 25 cycles (command registers, pipeline of about 14 stages, lane return and output stage).
-The lag λ that a row can carry is therefore λ ≤ 781 − 6 − 256 − 25 = 494 cycles, which is the two spare rows of 520 cycles less the latency.
-This figure rests on the estimated latency.
-Gaps in ``sensor_valid`` and the blanking between frames only add to it.
+At full rate without gaps, source row r + 6 starts at E(r + 2) + 781, in the slot of row r − 2, which output row r still needs until it is read.
+The lost-row test of row r + 6 sees the rows read up to E(r + 2) + 782.
+Without lag, output row r is ready at E(r + 2) + 6 and is issued 2 cycles later.
+Its first sample comes back to the aligner 63 cycles after the issue, 42 of them for the grid interpolation of the row, which starts only when its command arrives.
+Its last sample follows 256 cycles later, at E(r + 2) + 327, and its ``fft_eol`` is accepted 2 cycles after that.
+The lag λ that a row can carry is therefore λ ≤ 782 − 327 = 455 cycles.
+A stall at the FFT port lags the partitions less than the port by what the lane FIFOs absorb, up to about 16 samples at the default depth (see FIFO depth).
+The figures are measured in the testbench's workload run at full rate.
+Gaps in ``sensor_valid`` and the blanking between frames only add to the slack.
 
 Utilization
 -----------
@@ -826,3 +835,11 @@ Changes after the freeze
 * The aligner's assertion register is declared ahead of its first use.
   Reason: the own four-state reset check and the write latency check (Icarus) stopped at elaboration, "Unable to bind wire/reg/memory reset_seen", since the lane FIFO assertions came before the declaration, which Verilator had accepted.
 
+* The row sequencer's frame tags widen from 2 to 4 bits, and a frame start takes over the tag of the previous frame when that frame can send no row (Lost and dropped rows).
+  Reason: a frame that started while three frames were live was taken without a tag, so all its rows were lost and its 512 output rows dropped, however soon the older frames ended (testbench run ``frames``).
+* The lost-row test reads the rows in flight in its second step, in the same cycle as the sequencer's position, and counts a row completed in the cycle before as present.
+  Reason: a row issued in the cycle of the first step was seen by neither step, so after an early frame start a row was written over a slot that the last computable row of the cut frame still read, and spectra were sent with wrong samples (run ``cutslot``). A frame start on the cycle after beat 259 of a row 8m found that row's slot empty and wrote over it, so a computable row was dropped (run ``cut8m``).
+* The aligner reports each row read once its last sample has come back on every lane, and the lost-row test releases a slot when the rows that need it are read rather than finished.
+  Reason: the ring slack was 452 cycles, not the 494 estimated before, and one source row was lost within the stall allowance of 450 + 3N at its limit (run ``allowance``).
+* The register file's read data and error take no reset.
+  Reason: when ``rst_n`` fell just after the ``clk`` side raised ack, its synchronous reset cleared the response while the ``pclk`` side took it, so a read ended OKAY with data 0, and an unmapped read ended OKAY (run ``rstread``).

@@ -76,4 +76,4 @@ reason = "request fields held in pclk from the request until its acknowledge, ta
 scheme = "qualified"
 from = ["u_regs.response_rdata", "u_regs.response_error"]
 to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
-reason = "response held in clk until the request falls, taken in pclk on the synchronized acknowledge"
+reason = "response held in clk from the acknowledge until the next access ends, with no reset, so also through a clk-domain reset; taken in pclk on the synchronized acknowledge"
