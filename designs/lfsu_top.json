@@ -77,7 +77,12 @@
       "+test=preset",
       "+test=rst",
       "+test=errors",
-      "+test=burst"
+      "+test=burst",
+      "+test=sof_burst",
+      "+test=sof_backlog",
+      "+test=sof_many",
+      "+test=cut_overwrite",
+      "+test=cut_next"
     ]
   },
   "macros": [

@@ -1434,6 +1434,255 @@ module lfsu_tb;
     check_counters();
   endtask
 
+  // rows that must have come out, and the lost-row count
+  function automatic void expect_sent(int frame, int first, int last, string rule);
+    int missing = 0;
+    int first_missing = -1;
+    if (frames.size() <= frame) begin
+      fail($sformatf("frame %0d never started", frame));
+      return;
+    end
+    for (int row = first; row <= last; row++)
+      if (!frames[frame].sent[row]) begin
+        if (missing == 0)
+          first_missing = row;
+        missing++;
+      end
+    if (missing > 0)
+      fail($sformatf("frame %0d: %0d of rows %0d to %0d not sent, first row %0d; %s", frame, missing, first, last,
+                     first_missing, rule));
+  endfunction
+
+  // Source row r + 6 takes the slot of row r - 2, which output row r needs, and without a stall no source
+  // row is lost. Row r has therefore left the FFT port before source row r + 8 starts, so a missing row is
+  // found while its frame still arrives.
+  task automatic watch_sent(int frame, int first, int last, string rule);
+    for (int row = first; row <= last && row + 8 < 512; row++) begin
+      wait_row(frame, row + 8);
+      if (!frames[frame].sent[row]) begin
+        expect_sent(frame, first, row, rule);
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_lost(int overrun_low, int overrun_high, string rule);
+    bit [31:0] data;
+    int short_rows = short_total - lost_base;
+    reg_read(LOST_ROWS, data);
+    if (data < short_rows + overrun_low || data > short_rows + overrun_high)
+      fail($sformatf("LOST_ROWS is %0d, expected %0d short rows and %0d to %0d rows lost to a needed slot; %s", data,
+                     short_rows, overrun_low, overrun_high, rule));
+  endtask
+
+  // The row offset runs from -1.75 rows at the left edge of the window to +1.75 at the right edge, so
+  // every output row reads its outermost source rows and an overwritten slot shows in the samples.
+  task automatic load_tilted_grid(int page);
+    for (int q = 0; q < 4; q++)
+      for (int i = 0; i < 9; i++)
+        for (int j = 0; j < 9; j++) begin
+          bit [31:0] node = node_value(MAP_SMOOTH, i, j);
+          map_write(q, page, 128 + 9 * i + j, grid_word(node[15:0], 16'(56 * j - 224)));
+        end
+  endtask
+
+  localparam string RULE_FREE_SLOT = {"a source row is lost only when its slot holds a row that an unfinished ",
+                                      "output row needs (specification, Lost and dropped rows)"};
+  localparam string RULE_NEEDED_SLOT = {"a source row whose slot an unfinished output row still needs is lost ",
+                                        "(specification, Lost and dropped rows)"};
+  localparam string RULE_CUT_SENT = {"output rows of a cut frame whose source rows all arrived are sent ",
+                                     "(interface, Early frame start)"};
+
+  // A whole frame is cut by one or two frame starts of one beat each. With two, four frames are live at
+  // the start of the next one, whose later rows still find free slots once the backlog has been dropped.
+  task automatic run_sof_burst();
+    lossless = 0;
+    load_page(0, MAP_SMOOTH);
+    set_windows(7, 39, 71, 103);
+    enable_engine();
+    sensor_idle(50);
+    fork
+      begin
+        send_sparse_frame(8);
+        send_row(1, 1);
+        send_frame(512);
+
+        send_row(1, 1);
+        send_row(1, 1);
+        send_frame(512);
+        sensor_idle(4000);
+        send_frame(24);
+        sensor_idle(10);
+      end
+      watch_sent(2, 0, 511, RULE_FREE_SLOT);
+      watch_sent(5, 64, 511, RULE_FREE_SLOT);
+      watch_sent(6, 0, 15, RULE_FREE_SLOT);
+    join
+    drain();
+    check_counters();
+    expect_sent(2, 0, 511, RULE_FREE_SLOT);
+    expect_sent(5, 64, 511, RULE_FREE_SLOT);
+    expect_sent(6, 0, 21, RULE_FREE_SLOT);
+    expect_lost(0, 62, RULE_FREE_SLOT);
+  endtask
+
+  // fft_ready stays low from spectrum 100 of frame 0 until row 40 of frame 3, so four frames are live
+  task automatic run_sof_backlog();
+    lossless = 0;
+    load_page(0, MAP_SMOOTH);
+    set_windows(0, 40, 88, 128);
+    enable_engine();
+    sensor_idle(50);
+    fork
+      begin
+        send_frame(512);
+        send_frame(12);
+        send_frame(12);
+        send_frame(512);
+        sensor_idle(10);
+      end
+      begin
+        while (frames.size() == 0 || frames[0].start_at[100] < 0)
+          @(negedge clk);
+        hold_until = cycle + 1000000;
+        wait_row(3, 40);
+        hold_until = cycle;
+      end
+      watch_sent(3, 60, 511, RULE_FREE_SLOT);
+    join
+    drain();
+    check_counters(1);
+    expect_sent(3, 60, 511, RULE_FREE_SLOT);
+  endtask
+
+  // eight frames of one beat back to back, then eight frames of two rows during one long stall
+  task automatic run_sof_many();
+    lossless = 0;
+    load_page(0, MAP_SMOOTH);
+    set_windows(20, 50, 80, 110);
+    enable_engine();
+    sensor_idle(50);
+    fork
+      begin
+        send_sparse_frame(8);
+        for (int frame = 1; frame < 9; frame++)
+          send_row(1, 1);
+        send_frame(512);
+
+        for (int frame = 10; frame < 18; frame++)
+          send_frame(2);
+        send_frame(512);
+        sensor_idle(10);
+      end
+      begin
+        while (frames.size() < 10 || frames[9].start_at[500] < 0)
+          @(negedge clk);
+        hold_until = cycle + 1000000;
+        wait_row(18, 8);
+        hold_until = cycle;
+      end
+      watch_sent(9, 64, 499, RULE_FREE_SLOT);
+      watch_sent(18, 64, 511, RULE_FREE_SLOT);
+    join
+    drain();
+    check_counters(1);
+    expect_sent(9, 64, 499, RULE_FREE_SLOT);
+    expect_sent(18, 64, 511, RULE_FREE_SLOT);
+  endtask
+
+  // In each case a frame start cuts a frame while its last computable output row still reads the slot
+  // that a row of the new frame takes within 7 cycles of the last beat.
+  task automatic run_cut_overwrite();
+    lossless = 0;
+    load_page(0, MAP_SMOOTH);
+    load_tilted_grid(0);
+    set_windows(0, 40, 88, 128);
+    enable_engine();
+    sensor_idle(50);
+    fork
+      begin
+        // frame 0: short row 0 and rows 1 to 5, so only output row 3 is computed
+        send_row(1, 1);
+        for (int row = 1; row < 6; row++)
+          send_row(0);
+        sensor_idle(2);
+
+        // frame 1: row 0 of 4 beats, so row 1 starts 7 cycles after the last beat of frame 0. The gap
+        // keeps row 2 clear of the end of output row 3.
+        send_row(1, 4);
+        send_row(0);
+        sensor_idle(400);
+        for (int row = 2; row < 10; row++)
+          send_row(0);
+        sensor_idle(1000);
+
+        // frame 2 of 10 rows, whose output row 7 needs row 9 in slot 1
+        send_frame(10);
+        sensor_idle(2);
+        send_row(1, 4);
+        for (int row = 1; row < 10; row++)
+          send_row(0);
+        sensor_idle(1000);
+
+        // frame 4 of 11 rows, cut on the next cycle, whose output row 8 needs row 10 in slot 2
+        send_frame(11);
+        send_row(1, 2);
+        send_row(0, 4);
+        for (int row = 2; row < 12; row++)
+          send_row(0);
+        sensor_idle(10);
+      end
+      begin
+        wait_row(1, 4);
+        expect_sent(0, 3, 3, RULE_CUT_SENT);
+        wait_row(3, 5);
+        expect_sent(2, 0, 7, RULE_CUT_SENT);
+        wait_row(5, 6);
+        expect_sent(4, 0, 8, RULE_CUT_SENT);
+      end
+    join
+    drain();
+    check_counters(1);
+    expect_sent(0, 3, 3, RULE_CUT_SENT);
+    expect_sent(2, 0, 7, RULE_CUT_SENT);
+    expect_sent(4, 0, 8, RULE_CUT_SENT);
+    expect_lost(3, 3, RULE_NEEDED_SLOT);
+  endtask
+
+  // frames cut after rows 8 and 16 by a frame start on the next cycle, then after row 8 with one idle cycle
+  task automatic run_cut_next();
+    lossless = 0;
+    load_page(0, MAP_SMOOTH);
+    load_tilted_grid(0);
+    set_windows(3, 45, 87, 126);
+    enable_engine();
+    sensor_idle(50);
+    fork
+      begin
+        send_frame(9);
+        send_frame(17);
+        send_frame(9);
+        sensor_idle(1);
+        send_frame(12);
+        sensor_idle(10);
+      end
+      begin
+        wait_row(1, 4);
+        expect_sent(0, 0, 6, RULE_CUT_SENT);
+        wait_row(2, 4);
+        expect_sent(1, 3, 14, RULE_CUT_SENT);
+        wait_row(3, 4);
+        expect_sent(2, 3, 6, RULE_CUT_SENT);
+      end
+    join
+    drain();
+    check_counters(1);
+    expect_sent(0, 0, 6, RULE_CUT_SENT);
+    expect_sent(1, 3, 14, RULE_CUT_SENT);
+    expect_sent(2, 3, 6, RULE_CUT_SENT);
+    expect_lost(3, 3, RULE_NEEDED_SLOT);
+  endtask
+
   task automatic run_errors();
     bit [31:0] data;
     bit error;
@@ -1605,7 +1854,7 @@ module lfsu_tb;
     if ($value$plusargs("seed=%d", seed))
       rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
     map_bound_ns = 280.0 * period_ns + 160.0;
-    if (test == "workload")
+    if (test == "workload" || test == "sof_burst" || test == "sof_backlog" || test == "sof_many")
       watchdog_ns = 6.0e6;
 
     #1;
@@ -1630,6 +1879,11 @@ module lfsu_tb;
       "preset": run_preset();
       "rst": run_rst();
       "errors": run_errors();
+      "sof_burst": run_sof_burst();
+      "sof_backlog": run_sof_backlog();
+      "sof_many": run_sof_many();
+      "cut_overwrite": run_cut_overwrite();
+      "cut_next": run_cut_next();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_bench();
