@@ -107,7 +107,11 @@ module lfsu_rowseq (
   wire [3:0] held_frame = slot_frame[begin_slot];
   wire [8:0] held_row = {slot_row[begin_slot], begin_slot};
   wire       held_stale = event_frame_begin & (held_frame == begin_frame);
-  wire [9:0] held_limit = frame_cut[held_frame] ? frame_rows[held_frame] : 10'd514;
+  // a frame that ends in this cycle has its row count on the event only
+  wire       held_ending = event_frame_end & (held_frame == write_frame);
+  wire       held_cut = held_ending ? (event_frame_rows != 10'd512) : frame_cut[held_frame];
+  wire [9:0] held_rows = held_ending ? event_frame_rows : frame_rows[held_frame];
+  wire [9:0] held_limit = held_cut ? held_rows : 10'd514;
   wire [9:0] held_near = {1'b0, held_row} + 10'd1;
   wire [9:0] held_reach = {1'b0, held_row} + 10'd5;
   wire [9:0] held_low = (held_row < 9'd2) ? 10'd3 : held_near;

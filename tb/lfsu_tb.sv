@@ -551,13 +551,36 @@ module lfsu_tb;
     frame_record record;
     int row = int'(fft_row);
     int top;
+    // fft_sof names no frame: a frame whose rows were all lost or dropped is passed over, so take the
+    // first frame that can send this row with this first beat, else the first that has a row due
     if (fft_sof) begin
       int frame = next_frame;
+      int first_due;
+      int match;
       if (out_frame >= 0) begin
         close_frame(frames[out_frame]);
         frames[out_frame].closed_at = cycle;
       end
-      while (frame < frames.size() && frames[frame].issuable == 0) begin
+      first_due = -1;
+      match = -1;
+      for (int candidate = frame; candidate < frames.size() && match < 0; candidate++) begin
+        if (frames[candidate].issuable == 0)
+          continue;
+        if (first_due < 0)
+          first_due = candidate;
+        if (frames[candidate].model.can_issue(row)) begin
+          bit equal = 1;
+          frames[candidate].model.spectrum(row, expected);
+          for (int q = 0; q < 4; q++)
+            if (fft_data[16 * q +: 16] !== expected[256 * q])
+              equal = 0;
+          if (equal)
+            match = candidate;
+        end
+      end
+      if (match < 0)
+        match = (first_due < 0) ? frames.size() : first_due;
+      while (frame < match) begin
         close_frame(frames[frame]);
         frame++;
       end
