@@ -77,7 +77,10 @@
       "+test=preset",
       "+test=rst",
       "+test=errors",
-      "+test=burst"
+      "+test=burst",
+      "+test=allowance",
+      "+test=allowance +stall_at=128",
+      "+test=rstread"
     ]
   },
   "macros": [

@@ -182,7 +182,11 @@ module lfsu_tb;
   int errors = 0;
   string first_error = "";
 
+  string rule = "";
+
   function automatic void fail(string what);
+    if (rule != "")
+      what = {what, " (", rule, ")"};
     errors++;
     if (errors == 1)
       first_error = what;
@@ -518,6 +522,16 @@ module lfsu_tb;
   int stall_left = 0;
   longint hold_until = 0;
 
+  // stall accounting and the greedy adversary
+  bit greedy = 0;
+  int greedy_from = 10;
+  int greedy_at = -1;
+  int allowance_base = 450;
+  int allowance_per_row = 3;
+  longint run_spectrum = -1;
+  longint run_excess = 0;
+  longint run_excess_max = -(64'sd1 << 40);
+
   always @(negedge clk) begin
     automatic bit ready = 1;
     if (stall_left > 0) begin
@@ -530,6 +544,24 @@ module lfsu_tb;
     end
     if (cycle < hold_until)
       ready = 0;
+
+    // run_excess is the largest excess over allowance_per_row cycles a row among the runs of spectra that end
+    // with the one on the port. A stall cycle counts to the spectrum whose beat is on the port.
+    if (rst_n && judge_clk && fft_valid === 1'b1) begin
+      automatic longint spectrum = (beat == 0) ? spectra_total : spectra_total - 1;
+      while (run_spectrum < spectrum) begin
+        run_excess = ((run_excess > 0) ? run_excess : 0) - allowance_per_row;
+        run_spectrum++;
+      end
+      if (greedy && spectrum >= greedy_from && (greedy_at < 0 || beat == greedy_at) &&
+          run_excess < allowance_base)
+        ready = 0;
+      if (!ready)
+        run_excess++;
+      if (run_excess > run_excess_max)
+        run_excess_max = run_excess;
+    end
+
     if (!ready)
       stalled = 1;
     fft_ready = ready;
@@ -1596,6 +1628,148 @@ module lfsu_tb;
     test_mode = 0;
   endtask
 
+  // two whole frames under the greedy adversary, whose worst run of N spectra is exactly
+  // allowance_base + allowance_per_row N stall cycles
+  task automatic run_allowance();
+    bit [31:0] lost;
+    bit [31:0] dropped;
+    void'($value$plusargs("stall_base=%d", allowance_base));
+    void'($value$plusargs("stall_per_row=%d", allowance_per_row));
+    void'($value$plusargs("stall_at=%d", greedy_at));
+    load_page(0, MAP_SMOOTH);
+    set_windows(0, 40, 88, 128);
+    enable_engine();
+    sensor_idle(50);
+
+    rule = $sformatf("Interface, Stall allowance: %0d + %0dN stall cycles over N rows must lose no source row",
+                     allowance_base, allowance_per_row);
+    greedy = 1;
+    send_frame(512);
+    send_frame(512);
+    sensor_idle(10);
+    drain();
+    greedy = 0;
+
+    $display("worst run of stalls %0d + %0dN cycles", run_excess_max, allowance_per_row);
+    if (run_excess_max != allowance_base)
+      fail($sformatf("testbench: the worst run of stalls came to %0d + %0dN cycles", run_excess_max,
+                     allowance_per_row));
+    reg_read(LOST_ROWS, lost);
+    reg_read(DROPPED_ROWS, dropped);
+    if (lost != 0 || dropped != 0 || spectra_total != 1024)
+      fail($sformatf("LOST_ROWS %0d, DROPPED_ROWS %0d, %0d of 1024 spectra sent", lost, dropped, spectra_total));
+    check_counters();
+  endtask
+
+  // the phase of an instant against the rising edges of clk
+  function automatic real clk_phase(real at);
+    real phase = at - period_ns / 2.0;
+    return phase - period_ns * $floor(phase / period_ns);
+  endfunction
+
+  task automatic read_under_reset(int address, bit mapped, real offset, output bit ended_first);
+    localparam bit [31:0] KEPT = 32'hA5A5_5A5A;
+    bit [31:0] data;
+    bit error;
+    bit done;
+    real phase = clk_phase($realtime + 30.0);
+    string what = $sformatf("read of %h with rst_n falling %0.1f ns into its access phase (clk phase %0.2f ns)",
+                            address, offset, phase);
+    if (!mapped)
+      what = {"unmapped ", what};
+
+    fork
+      apb_access(0, address, '0, data, error, done);
+      begin
+        @(posedge apb_penable);
+        #(offset);
+        ended_first = apb_replied;
+        rst_n = 0;
+        note_clk_reset();
+        #(12.0 * period_ns);
+        rst_n = 1;
+      end
+    join
+    if (!done)
+      fail($sformatf("%s never ended", what));
+    else if (error && data !== 0)
+      fail($sformatf("%s ended with pslverr and prdata %h", what, data));
+    else if (!error && !mapped)
+      fail($sformatf("%s ended OKAY with %h, expected pslverr and 0", what, data));
+    else if (!error && data !== KEPT)
+      fail($sformatf("%s ended OKAY with %h, expected %h or pslverr and 0", what, data, KEPT));
+
+    // back to idle, then the word must still be there
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      apb_access(0, map_addr(0, 0, 5), '0, data, error, done);
+      if (done && error && data !== 0)
+        fail($sformatf("refused read after rst_n gave prdata %h", data));
+      if (done && !error)
+        break;
+    end
+    if (!done || error)
+      fail("map reads still refused long after rst_n");
+    else if (data !== KEPT)
+      fail($sformatf("map word 5 of page 0, partition 0 reads %h after rst_n, expected %h", data, KEPT));
+  endtask
+
+  // rst_n falls at every step of a window that spans the end of a map read or of an unmapped read, once for
+  // every phase of clk at which an access phase can start
+  task automatic run_rstread();
+    localparam int PHASES = 17;
+    localparam real STEP_NS = 1.0;
+    int first_step[2] = '{60, 0};
+    int steps[2] = '{140, 120};
+    int next_step[PHASES][2];
+    int cut[PHASES][2];
+    int wrong[2] = '{0, 0};
+    string kind_name[2] = '{"map", "unmapped"};
+    int left = PHASES * (steps[0] + steps[1]);
+    int attempts = 8 * left;
+    bit ended_first;
+    for (int phase = 0; phase < PHASES; phase++)
+      for (int kind = 0; kind < 2; kind++) begin
+        next_step[phase][kind] = 0;
+        cut[phase][kind] = 0;
+      end
+    map_write(0, 0, 5, 32'hA5A5_5A5A);
+    map_expect(0, 0, 5);
+
+    // each access takes the phase at hand, and the driver raises apb_penable 30 ns after a request made
+    // just after a rising edge of pclk
+    rule = "Interface, Error responses: a read cut by rst_n ends with pslverr and prdata 0, or OKAY with its data";
+    for (int attempt = 0; left > 0 && attempt < attempts; attempt++) begin
+      int phase;
+      int kind;
+      int errors_before = errors;
+      @(posedge pclk);
+      phase = int'($floor(clk_phase($realtime + 30.0) * PHASES / period_ns)) % PHASES;
+      kind = (next_step[phase][0] * steps[1] <= next_step[phase][1] * steps[0]) ? 0 : 1;
+      if (next_step[phase][kind] == steps[kind])
+        continue;
+      read_under_reset((kind == 0) ? map_addr(0, 0, 5) : 'h0014, kind == 0,
+                       STEP_NS * (first_step[kind] + next_step[phase][kind]), ended_first);
+      next_step[phase][kind]++;
+      left--;
+      if (!ended_first)
+        cut[phase][kind]++;
+      if (errors != errors_before)
+        wrong[kind]++;
+    end
+
+    // every phase must see reads both cut by rst_n and ended before it
+    rule = "";
+    if (left > 0)
+      fail($sformatf("testbench: %0d steps of the sweep were never reached", left));
+    for (int phase = 0; phase < PHASES; phase++)
+      for (int kind = 0; kind < 2; kind++)
+        if (cut[phase][kind] == 0 || cut[phase][kind] == steps[kind])
+          fail($sformatf("testbench: at clk phase %0.2f ns the window of %s reads missed their end",
+                         period_ns * phase / PHASES, kind_name[kind]));
+    $display("wrong responses: %0d of %0d map reads, %0d of %0d unmapped reads", wrong[0], PHASES * steps[0],
+             wrong[1], PHASES * steps[1]);
+  endtask
+
   // main
   real watchdog_ns = 3.0e6;
   int seed = 1;
@@ -1605,7 +1779,7 @@ module lfsu_tb;
     if ($value$plusargs("seed=%d", seed))
       rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
     map_bound_ns = 280.0 * period_ns + 160.0;
-    if (test == "workload")
+    if (test == "workload" || test == "rstread")
       watchdog_ns = 6.0e6;
 
     #1;
@@ -1630,6 +1804,8 @@ module lfsu_tb;
       "preset": run_preset();
       "rst": run_rst();
       "errors": run_errors();
+      "allowance": run_allowance();
+      "rstread": run_rstread();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_bench();
