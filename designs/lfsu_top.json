@@ -82,7 +82,10 @@
       "+test=sof_backlog",
       "+test=sof_many",
       "+test=cut_overwrite",
-      "+test=cut_next"
+      "+test=cut_next",
+      "+test=allowance",
+      "+test=allowance +stall_at=128",
+      "+test=rstread"
     ]
   },
   "macros": [
