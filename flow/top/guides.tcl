@@ -129,7 +129,7 @@ set y_low [expr {$y_low + [ord::microns_to_dbu $::env(TOP_NORTH_BUS_LANE)]}]
 # row sequencer, clear of the corner where the buses turn
 set rowseq [members {^u_rowseq\.}]
 set x_low [expr {[lindex $west_x 1] + $halo + [ord::microns_to_dbu $::env(TOP_CORNER_CLEAR)]}]
-guide rowseq $rowseq $x_low $y_low [expr {$x_low + [depth $rowseq [expr {$y_high - $y_low}]]}] $y_high
+set rowseq_box [guide rowseq $rowseq $x_low $y_low [expr {$x_low + [depth $rowseq [expr {$y_high - $y_low}]]}] $y_high]
 
 # registers and the APB slave, centred on the APB pins
 set registers [members {^u_(regs|apb|prst_sync)\.}]
@@ -141,4 +141,8 @@ foreach bterm [$block getBTerms] {
 }
 set center [expr {([tcl::mathfunc::min {*}$apb_x] + [tcl::mathfunc::max {*}$apb_x]) / 2}]
 set half [expr {[depth $registers [expr {$y_high - $y_low}]] / 2}]
-guide registers $registers [expr {$center - $half}] $y_low [expr {$center + $half}] $y_high
+
+# Regions must not overlap, or the detailed placer leaves members of one in the other
+# (DPL-0008). The registers move east of the row sequencer where the two would meet.
+set x_low [expr {max($center - $half, [lindex $rowseq_box 2] + [ord::microns_to_dbu 10])}]
+guide registers $registers $x_low $y_low [expr {$x_low + 2 * $half}] $y_high
