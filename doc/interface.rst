@@ -541,10 +541,44 @@ Stall allowance
 ===============
 
 A stall cycle is a cycle with ``fft_valid`` high and ``fft_ready`` low.
-Over any run of N consecutive output rows, the FFT block may impose at most 450 + 3N stall cycles.
-A single stall can therefore last 450 cycles, and a steady 3 stall cycles a row can go on without end.
-Within this allowance, at full sensor rate and with the default ``LANE_FIFO_DEPTH``, no source row is lost.
-The figure keeps a margin below the ring slack of about 494 cycles, which rests on an estimated row latency (see the specification, section Ring slack).
+A stall cycle counts towards the output row whose beat is on the port.
+Over any run of N consecutive output rows, the FFT block may impose at most the stall cycles that the table gives for the build's ``LANE_FIFO_DEPTH``.
+At the default depth a single stall can therefore last 450 cycles, and a steady 3 stall cycles a row can go on without end.
+Within this allowance, at full sensor rate, no source row is lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - ``LANE_FIFO_DEPTH``
+     - Allowance over N rows
+     - Largest allowance met in the testbench
+   * - 24 (default)
+     - 450 + 3N
+     - 464 + 3N
+   * - 20 to 23
+     - 450 + 3N
+     - 459 + 3N at 20
+   * - 16 to 19
+     - 450 + 3N
+     - 456 + 3N at 16
+   * - 12 to 15
+     - 450 + 3N
+     - 452 + 3N at 12
+   * - 10 and 11
+     - 450 + 3N
+     - 450 + 3N at 10
+   * - 9
+     - 450 + 2N
+     - 450 + 2N
+   * - 8
+     - 450 + N
+     - 450 + N
+
+The allowance rests on the ring slack of 455 cycles (see the specification, section Ring slack), to which the lane FIFOs add what they absorb.
+Below a depth of 12 the FIFOs hold too few entries to keep the partitions running through short stalls, so each stall cycle costs the partitions more than one cycle and the term per row is smaller.
+The testbench run ``allowance`` stalls whenever every run of rows stays within the allowance, from any beat of a spectrum or from one given beat.
+Every allowance in the table is met at depths 8, 9, 10, 12, 16, 20 and 24, from any beat and from beats 64, 128 and 255, and the depths between them were not run.
 Beyond the allowance, source rows are lost and output rows dropped as stated above, and every spectrum that is sent is still correct.
 
 Resets

@@ -19,7 +19,9 @@ BENCH_SOURCES := $(wildcard rtl/*.v) model/lfsu_model_pkg.sv tb/lfsu_tb.sv
 # the same bench at the smallest legal lane FIFO depth
 BENCH_DEPTH8_DIR := build/bench_depth8
 BENCH_DEPTH8_BIN := $(BENCH_DEPTH8_DIR)/obj/Vlfsu_tb
-BENCH_DEPTH8_RUNS := $(BENCH_RUNS)
+# the allowance at depth 8 is 450 + N stall cycles over N rows (interface, Stall allowance)
+BENCH_DEPTH8_RUNS := $(filter-out +test=allowance%,$(BENCH_RUNS)) +test=allowance,+stall_per_row=1 \
+                     +test=allowance,+stall_per_row=1,+stall_at=128
 
 bench_build = mkdir -p $(1); \
 	verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
