@@ -85,7 +85,7 @@ The nine earlier runs pass at both depths before and after.
 Allowance at every depth
 ------------------------
 
-``scripts/allowance_sweep.sh`` ran the allowance run on the mended RTL (the tree of commit ``bc01671``) at each depth, from any beat and from beats 64, 128 and 255 at the allowance, and from any beat one cycle above the largest base found:
+``scripts/allowance_sweep.sh`` ran the allowance run on the mended RTL (the tree of commit ``bc01671``) at each depth, from any beat and from beats 64, 128 and 255 at the allowance, and from any beat at the largest base found and one cycle above it. The first failing bases at 16, 20 and 24 come from an earlier search with the same RTL and bench, built by hand with the same commands:
 
 .. list-table::
    :header-rows: 1
