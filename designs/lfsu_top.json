@@ -78,14 +78,9 @@
       "+test=rst",
       "+test=errors",
       "+test=burst",
-      "+test=sof_burst",
-      "+test=sof_backlog",
       "+test=sof_many",
-      "+test=cut_overwrite",
-      "+test=cut_next",
-      "+test=allowance",
-      "+test=allowance +stall_at=128",
-      "+test=rstread"
+      "+test=cut_overwrite:cut_next",
+      "+test=allowance:rstread +stall_frames=1 +rstread_phases=5"
     ]
   },
   "macros": [

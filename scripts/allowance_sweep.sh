@@ -11,12 +11,15 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 build() {
   local dir=$out/depth$1
   test -x "$dir/obj/Vlfsu_tb" && return 0
-  mkdir -p "$dir"
+  mkdir -p "$dir/rtl"
+  sed "s/parameter LANE_FIFO_DEPTH = 24/parameter LANE_FIFO_DEPTH = $1/" rtl/lfsu_top.v >"$dir/rtl/lfsu_top.v"
+  grep -q "parameter LANE_FIFO_DEPTH = $1\$" "$dir/rtl/lfsu_top.v" || return 1
   verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-    -DFUNCTIONAL -DLFSU_TB_DEPTH=$1 --top-module lfsu_tb -Mdir "$dir/obj" -o Vlfsu_tb \
+    -DFUNCTIONAL --top-module lfsu_tb -Mdir "$dir/obj" -o Vlfsu_tb \
     "$sram"/RM_IHPSG13_2P_512x32_c2_bm_bist.v "$sram"/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
     "$sram"/RM_IHPSG13_*_core_behavioral_bm_bist*.v "$cells"/sg13g2_stdcell.v "$cells"/sg13g2_udp.v \
-    rtl/*.v model/lfsu_model_pkg.sv tb/lfsu_tb.sv >"$out/build_$1.log" 2>&1
+    "$dir/rtl/lfsu_top.v" $(ls rtl/*.v | grep -v '^rtl/lfsu_top.v$') model/lfsu_model_pkg.sv tb/lfsu_tb.sv \
+    >"$out/build_$1.log" 2>&1
 }
 
 status=0

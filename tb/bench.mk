@@ -7,7 +7,7 @@ BENCH_PERIOD_NS := 8.5
 # commas stand for spaces inside one run
 BENCH_RUNS := +test=workload +test=maps,+seed=1 +test=stalls,+seed=2 +test=longstall +test=page +test=preset \
               +test=rst +test=errors +test=burst +test=sof_burst +test=sof_backlog +test=sof_many \
-              +test=cut_overwrite +test=cut_next +test=allowance +test=allowance,+stall_at=128 +test=rstread
+              +test=cut_overwrite:cut_next +test=allowance +test=allowance,+stall_at=128 +test=rstread
 
 BENCH_MODELS := $(BENCH_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                 $(BENCH_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
@@ -25,8 +25,8 @@ BENCH_DEPTH8_RUNS := $(filter-out +test=allowance%,$(BENCH_RUNS)) +test=allowanc
 
 bench_build = mkdir -p $(1); \
 	verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-	  -DFUNCTIONAL $(2) --top-module lfsu_tb -Mdir $(1)/obj -o Vlfsu_tb \
-	  $(BENCH_MODELS) $(BENCH_SOURCES) > $(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
+	  -DFUNCTIONAL --top-module lfsu_tb -Mdir $(1)/obj -o Vlfsu_tb \
+	  $(BENCH_MODELS) $(or $(3),$(BENCH_SOURCES)) > $(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
 
 bench_run = failed=0; total_start=$$(date +%s.%N); \
 	for run in $(2); do \
@@ -50,10 +50,15 @@ bench_run = failed=0; total_start=$$(date +%s.%N); \
 	exit $$failed
 
 $(BENCH_BIN): $(BENCH_SOURCES) tb/bench.mk
-	@$(call bench_build,$(BENCH_DIR))
+	@$(call bench_build,$(BENCH_DIR),,)
 
+# a copy of the top with the lane FIFO depth's default at 8, since the bench sets no parameter of
+# the design
 $(BENCH_DEPTH8_BIN): $(BENCH_SOURCES) tb/bench.mk
-	@$(call bench_build,$(BENCH_DEPTH8_DIR),-DLFSU_TB_DEPTH=8)
+	mkdir -p $(BENCH_DEPTH8_DIR)/rtl
+	sed 's/parameter LANE_FIFO_DEPTH = 24/parameter LANE_FIFO_DEPTH = 8/' rtl/lfsu_top.v >$(BENCH_DEPTH8_DIR)/rtl/lfsu_top.v
+	grep -q 'parameter LANE_FIFO_DEPTH = 8' $(BENCH_DEPTH8_DIR)/rtl/lfsu_top.v
+	@$(call bench_build,$(BENCH_DEPTH8_DIR),,$(BENCH_DEPTH8_DIR)/rtl/lfsu_top.v $(filter-out rtl/lfsu_top.v,$(BENCH_SOURCES)))
 
 .PHONY: bench bench-depth8
 bench: $(BENCH_BIN)

@@ -143,13 +143,7 @@ module lfsu_tb;
   logic test_mode = 1'b0;
   wire [19:0] scan_out;
 
-`ifndef LFSU_TB_DEPTH
-`define LFSU_TB_DEPTH 24
-`endif
-
-  lfsu_top #(
-    .LANE_FIFO_DEPTH (`LFSU_TB_DEPTH)
-  ) dut (
+  lfsu_top dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .pclk         (pclk),
@@ -526,6 +520,7 @@ module lfsu_tb;
   bit greedy = 0;
   int greedy_from = 10;
   int greedy_at = -1;
+  int allowance_frames = 2;
   int allowance_base = 450;
   int allowance_per_row = 3;
   longint run_spectrum = -1;
@@ -1648,6 +1643,7 @@ module lfsu_tb;
   // In each case a frame start cuts a frame while its last computable output row still reads the slot
   // that a row of the new frame takes within 7 cycles of the last beat.
   task automatic run_cut_overwrite();
+    int base = frames.size();
     lossless = 0;
     load_page(0, MAP_SMOOTH);
     load_tilted_grid(0);
@@ -1688,24 +1684,25 @@ module lfsu_tb;
         sensor_idle(10);
       end
       begin
-        wait_row(1, 4);
-        expect_sent(0, 3, 3, RULE_CUT_SENT);
-        wait_row(3, 5);
-        expect_sent(2, 0, 7, RULE_CUT_SENT);
-        wait_row(5, 6);
-        expect_sent(4, 0, 8, RULE_CUT_SENT);
+        wait_row(base + 1, 4);
+        expect_sent(base + 0, 3, 3, RULE_CUT_SENT);
+        wait_row(base + 3, 5);
+        expect_sent(base + 2, 0, 7, RULE_CUT_SENT);
+        wait_row(base + 5, 6);
+        expect_sent(base + 4, 0, 8, RULE_CUT_SENT);
       end
     join
     drain();
     check_counters(1);
-    expect_sent(0, 3, 3, RULE_CUT_SENT);
-    expect_sent(2, 0, 7, RULE_CUT_SENT);
-    expect_sent(4, 0, 8, RULE_CUT_SENT);
+    expect_sent(base + 0, 3, 3, RULE_CUT_SENT);
+    expect_sent(base + 2, 0, 7, RULE_CUT_SENT);
+    expect_sent(base + 4, 0, 8, RULE_CUT_SENT);
     expect_lost(3, 3, RULE_NEEDED_SLOT);
   endtask
 
   // frames cut after rows 8 and 16 by a frame start on the next cycle, then after row 8 with one idle cycle
   task automatic run_cut_next();
+    int base = frames.size();
     lossless = 0;
     load_page(0, MAP_SMOOTH);
     load_tilted_grid(0);
@@ -1722,19 +1719,19 @@ module lfsu_tb;
         sensor_idle(10);
       end
       begin
-        wait_row(1, 4);
-        expect_sent(0, 0, 6, RULE_CUT_SENT);
-        wait_row(2, 4);
-        expect_sent(1, 3, 14, RULE_CUT_SENT);
-        wait_row(3, 4);
-        expect_sent(2, 3, 6, RULE_CUT_SENT);
+        wait_row(base + 1, 4);
+        expect_sent(base + 0, 0, 6, RULE_CUT_SENT);
+        wait_row(base + 2, 4);
+        expect_sent(base + 1, 3, 14, RULE_CUT_SENT);
+        wait_row(base + 3, 4);
+        expect_sent(base + 2, 3, 6, RULE_CUT_SENT);
       end
     join
     drain();
     check_counters(1);
-    expect_sent(0, 0, 6, RULE_CUT_SENT);
-    expect_sent(1, 3, 14, RULE_CUT_SENT);
-    expect_sent(2, 3, 6, RULE_CUT_SENT);
+    expect_sent(base + 0, 0, 6, RULE_CUT_SENT);
+    expect_sent(base + 1, 3, 14, RULE_CUT_SENT);
+    expect_sent(base + 2, 3, 6, RULE_CUT_SENT);
     expect_lost(3, 3, RULE_NEEDED_SLOT);
   endtask
 
@@ -1908,6 +1905,7 @@ module lfsu_tb;
     void'($value$plusargs("stall_base=%d", allowance_base));
     void'($value$plusargs("stall_per_row=%d", allowance_per_row));
     void'($value$plusargs("stall_at=%d", greedy_at));
+    void'($value$plusargs("stall_frames=%d", allowance_frames));
     load_page(0, MAP_SMOOTH);
     set_windows(0, 40, 88, 128);
     enable_engine();
@@ -1916,8 +1914,8 @@ module lfsu_tb;
     rule = $sformatf("Interface, Stall allowance: %0d + %0dN stall cycles over N rows must lose no source row",
                      allowance_base, allowance_per_row);
     greedy = 1;
-    send_frame(512);
-    send_frame(512);
+    repeat (allowance_frames)
+      send_frame(512);
     sensor_idle(10);
     drain();
     greedy = 0;
@@ -1928,8 +1926,9 @@ module lfsu_tb;
                      allowance_per_row));
     reg_read(LOST_ROWS, lost);
     reg_read(DROPPED_ROWS, dropped);
-    if (lost != 0 || dropped != 0 || spectra_total != 1024)
-      fail($sformatf("LOST_ROWS %0d, DROPPED_ROWS %0d, %0d of 1024 spectra sent", lost, dropped, spectra_total));
+    if (lost != 0 || dropped != 0 || spectra_total != 512 * allowance_frames)
+      fail($sformatf("LOST_ROWS %0d, DROPPED_ROWS %0d, %0d of %0d spectra sent", lost, dropped, spectra_total,
+                     512 * allowance_frames));
     check_counters();
   endtask
 
@@ -1988,17 +1987,22 @@ module lfsu_tb;
   // rst_n falls at every step of a window that spans the end of a map read or of an unmapped read, once for
   // every phase of clk at which an access phase can start
   task automatic run_rstread();
-    localparam int PHASES = 17;
+    int PHASES = 17;
     localparam real STEP_NS = 1.0;
     int first_step[2] = '{60, 0};
     int steps[2] = '{140, 120};
-    int next_step[PHASES][2];
-    int cut[PHASES][2];
+    int next_step[][2];
+    int cut[][2];
     int wrong[2] = '{0, 0};
     string kind_name[2] = '{"map", "unmapped"};
-    int left = PHASES * (steps[0] + steps[1]);
-    int attempts = 8 * left;
+    int left;
+    int attempts;
     bit ended_first;
+    void'($value$plusargs("rstread_phases=%d", PHASES));
+    next_step = new[PHASES];
+    cut = new[PHASES];
+    left = PHASES * (steps[0] + steps[1]);
+    attempts = 8 * left;
     for (int phase = 0; phase < PHASES; phase++)
       for (int kind = 0; kind < 2; kind++) begin
         next_step[phase][kind] = 0;
@@ -2042,32 +2046,9 @@ module lfsu_tb;
              wrong[1], PHASES * steps[1]);
   endtask
 
-  // main
-  real watchdog_ns = 3.0e6;
-  int seed = 1;
-
-  initial begin
-    void'($value$plusargs("test=%s", test));
-    if ($value$plusargs("seed=%d", seed))
-      rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
-    map_bound_ns = 280.0 * period_ns + 160.0;
-    if (test == "workload" || test == "sof_burst" || test == "sof_backlog" || test == "sof_many"
-        || test == "rstread")
-      watchdog_ns = 6.0e6;
-
-    #1;
-    rst_n = 0;
-    presetn = 0;
-    note_clk_reset();
-    repeat (6) @(posedge clk);
-    #3.3;
-    presetn = 1;
-    repeat (3) @(posedge clk);
-    #1.7;
-    rst_n = 1;
-    repeat (10) @(negedge pclk);
-
-    case (test)
+  // one named run
+  task automatic run_named(string name);
+    case (name)
       "workload": run_workload();
       "maps": run_maps();
       "stalls": run_stalls();
@@ -2084,8 +2065,63 @@ module lfsu_tb;
       "cut_next": run_cut_next();
       "allowance": run_allowance();
       "rstread": run_rstread();
-      default: fail($sformatf("unknown test %s", test));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  task automatic restart_clk();
+    drain();
+    @(negedge clk);
+    rst_n = 0;
+    note_clk_reset();
+    repeat (6) @(posedge clk);
+    #1.7;
+    rst_n = 1;
+    repeat (10) @(negedge pclk);
+  endtask
+
+  // main
+  real watchdog_ns = 3.0e6;
+  int runs_done = 0;
+  int seed = 1;
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    if ($value$plusargs("seed=%d", seed))
+      rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
+    map_bound_ns = 280.0 * period_ns + 160.0;
+    if (test == "workload" || test == "sof_burst" || test == "sof_backlog" || test == "sof_many"
+        || test == "rstread")
+      watchdog_ns = 6.0e6;
+    for (int index = 0; index < test.len(); index++)
+      if (test[index] == ":")
+        watchdog_ns += 6.0e6;
+
+    #1;
+    rst_n = 0;
+    presetn = 0;
+    note_clk_reset();
+    repeat (6) @(posedge clk);
+    #3.3;
+    presetn = 1;
+    repeat (3) @(posedge clk);
+    #1.7;
+    rst_n = 1;
+    repeat (10) @(negedge pclk);
+
+    // several runs in one simulation, named with colons, each after a reset of the clk domain
+    while (test.len() > 0) begin
+      int cut;
+      cut = test.len();
+      for (int index = 0; index < test.len(); index++)
+        if (test[index] == ":" && cut == test.len())
+          cut = index;
+      if (runs_done > 0)
+        restart_clk();
+      run_named(test.substr(0, cut - 1));
+      runs_done++;
+      test = (cut < test.len()) ? test.substr(cut + 1, test.len() - 1) : "";
+    end
     finish_bench();
   end
 
