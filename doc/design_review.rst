@@ -188,6 +188,31 @@ Bench runs are runs of the ``lfsu_top`` testbench, named by their ``test`` argum
      - low
      - The ECO's hold floor of 0.02 ns holds at the fast corner with the kit's Liberty as well.
      - ``make flat-timing-kit`` in ``runs/release_1_3.rst``
+   * - 35
+     - Frame 0 of 512 rows, then two one-beat frames and a whole frame 3: frame 3 was taken without a 2-bit tag, so all 512 of its rows were lost although rows 64 to 511 found their slots free.
+     - high
+     - 4-bit tags, and a frame start takes over the tag of a frame that can send no row, so at most ten frames are live.
+     - Bench runs ``sof_burst``, ``sof_backlog``, ``sof_many``; ``runs/rtl_mends.rst``
+   * - 36
+     - A frame cut after a short row 0 and five whole rows, and a next frame whose row 1 starts at E + 7: the row issued in the cycle of the lost-row test's first step was seen by neither step, and row 3 of the cut frame was sent with overwritten samples.
+     - high
+     - Both steps' views of the rows in flight and the sequencer are taken in the same cycle.
+     - Bench run ``cut_overwrite``; ``runs/rtl_mends.rst``
+   * - 37
+     - A frame cut after row 8 with the next frame start on the following cycle: the completed row 8 was not yet marked present, the new row 0 was written over it, and output row 6 was dropped.
+     - medium
+     - A row completed in the last cycle counts as present in the lost-row test and the frame-start decision.
+     - Bench run ``cut_next``; ``runs/rtl_mends.rst``
+   * - 38
+     - Stalls of exactly 450 + 3N cycles from a greedy FFT block: one source row lost, since the ring slack was 452 cycles and the estimate of 494 rested on a row latency of 25 cycles where 73 were measured.
+     - high
+     - A slot is released when the rows that need it have been read from the banks, which gives 455 cycles plus what the lane FIFOs hold; the interface states the allowance at every depth (450 + N at depth 8).
+     - Bench run ``allowance``, ``scripts/allowance_sweep.sh``; ``runs/rtl_mends.rst``
+   * - 39
+     - ``rst_n`` falling just after the ``clk`` side raised ack: the synchronous reset cleared the response as the ``pclk`` side took it, and the read ended OKAY with 0.
+     - medium
+     - The response registers take no reset.
+     - Bench run ``rstread``; ``runs/rtl_mends.rst``
 
 SRAM figures were also corrected in the review.
 The clock to output is about 6.6 ns for the banks and 6.4 ns for the map SRAM at the slow corner, and the SRAM inputs need up to about 1.07 ns of hold there.

@@ -836,9 +836,9 @@ Changes after the freeze
   Reason: the own four-state reset check and the write latency check (Icarus) stopped at elaboration, "Unable to bind wire/reg/memory reset_seen", since the lane FIFO assertions came before the declaration, which Verilator had accepted.
 
 * The row sequencer's frame tags widen from 2 to 4 bits, and a frame start takes over the tag of the previous frame when that frame can send no row (Lost and dropped rows).
-  Reason: a frame that started while three frames were live was taken without a tag, so all its rows were lost and its 512 output rows dropped, however soon the older frames ended (testbench run ``frames``).
+  Reason: a frame that started while three frames were live was taken without a tag, so all its rows were lost and its 512 output rows dropped, however soon the older frames ended (testbench runs ``sof_burst``, ``sof_backlog`` and ``sof_many``).
 * The lost-row test reads the rows in flight in its second step, in the same cycle as the sequencer's position, and counts a row completed in the cycle before as present.
-  Reason: a row issued in the cycle of the first step was seen by neither step, so after an early frame start a row was written over a slot that the last computable row of the cut frame still read, and spectra were sent with wrong samples (run ``cutslot``). A frame start on the cycle after beat 259 of a row 8m found that row's slot empty and wrote over it, so a computable row was dropped (run ``cut8m``).
+  Reason: a row issued in the cycle of the first step was seen by neither step, so after an early frame start a row was written over a slot that the last computable row of the cut frame still read, and spectra were sent with wrong samples (run ``cut_overwrite``). A frame start on the cycle after beat 259 of a row 8m found that row's slot empty and wrote over it, so a computable row was dropped (run ``cut_next``). The first step also took the row count of a frame ending in the same cycle only once it was registered, so row 0 of the next frame was lost over a row that only rows due to be dropped needed (run ``cut_overwrite``).
 * The aligner reports each row read once its last sample has come back on every lane, and the lost-row test releases a slot when the rows that need it are read rather than finished.
   Reason: the ring slack was 452 cycles, not the 494 estimated before, and one source row was lost within the stall allowance of 450 + 3N at its limit (run ``allowance``).
 * The register file's read data and error take no reset.
