@@ -1615,29 +1615,60 @@ module lfsu_tb;
     fork
       begin
         send_sparse_frame(8);
-        for (int frame = 1; frame < 9; frame++)
+        for (int frame = 1; frame < 17; frame++)
           send_row(1, 1);
         send_frame(512);
 
-        for (int frame = 10; frame < 18; frame++)
+        for (int frame = 18; frame < 34; frame++)
           send_frame(2);
         send_frame(512);
         sensor_idle(10);
       end
       begin
-        while (frames.size() < 10 || frames[9].start_at[500] < 0)
+        while (frames.size() < 18 || frames[17].start_at[500] < 0)
           @(negedge clk);
         hold_until = cycle + 1000000;
-        wait_row(18, 8);
+        wait_row(34, 8);
         hold_until = cycle;
       end
-      watch_sent(9, 64, 499, RULE_FREE_SLOT);
-      watch_sent(18, 64, 511, RULE_FREE_SLOT);
+      watch_sent(17, 64, 499, RULE_FREE_SLOT);
+      watch_sent(34, 64, 511, RULE_FREE_SLOT);
     join
     drain();
     check_counters(1);
-    expect_sent(9, 64, 499, RULE_FREE_SLOT);
-    expect_sent(18, 64, 511, RULE_FREE_SLOT);
+    expect_sent(17, 64, 499, RULE_FREE_SLOT);
+    expect_sent(34, 64, 511, RULE_FREE_SLOT);
+  endtask
+
+  // A one-beat row 8 is lost during a stall, since slot 0 holds row 0, which output row 0 still reads. The
+  // frame start on the next beat puts the new row 0 into the same slot, where it must be lost too.
+  task automatic run_cut_lost();
+    int base = frames.size();
+    lossless = 0;
+    load_page(0, MAP_SMOOTH);
+    load_tilted_grid(0);
+    set_windows(0, 40, 88, 128);
+    enable_engine();
+    sensor_idle(50);
+    fork
+      begin
+        for (int row = 0; row < 8; row++)
+          send_row(row == 0);
+        send_row(0, 1);
+        send_frame(12);
+        sensor_idle(10);
+      end
+      begin
+        while (frames.size() <= base || frames[base].start_at[0] < 0)
+          @(negedge clk);
+        hold_until = cycle + 1000000;
+        wait_row(base + 1, 4);
+        hold_until = cycle;
+      end
+    join
+    drain();
+    check_counters(1);
+    expect_sent(base, 0, 5, RULE_CUT_SENT);
   endtask
 
   // In each case a frame start cuts a frame while its last computable output row still reads the slot
@@ -2063,6 +2094,7 @@ module lfsu_tb;
       "sof_many": run_sof_many();
       "cut_overwrite": run_cut_overwrite();
       "cut_next": run_cut_next();
+      "cut_lost": run_cut_lost();
       "allowance": run_allowance();
       "rstread": run_rstread();
       default: fail($sformatf("unknown test %s", name));
