@@ -143,3 +143,12 @@ The registers' region now starts 10 um east of the row sequencer's where the two
 
 The floorplan check (``make check-floorplan``) judged the partition's utilization only with a variable that no file set, so it could not fail.
 It now judges it always, against 56% within 1 point: 56.2% on the placed partition of this build, and ``FAIL`` with ``PART_UTILIZATION=0.60`` or ``0.52``.
+
+Mutants
+-------
+
+Sign-off's mutants on the mended RTL (``--only lock,design,bench,coverage,mutants``) passed their thresholds and left four survivors.
+Mutants 8 and 9 are the two earlier survivors argued in *Function, second pass*.
+Two were new, in the row sequencer: 31, ``check_write`` stuck at 1 in ``begin_taken``, and 106 (control), ``event_frame_begin & ~seq_idle`` stuck at 0 in ``frame_reuse``.
+The bench gained a run ``cut_lost``, in which a one-beat row 8 is lost during a stall and the next frame's row 0 goes into the same slot, and ``sof_many`` now starts 16 frames in a row and 16 during one stall.
+Hand-made copies of the two mutants fail: 31 in ``cut_lost`` (``frame 0 row 0 beat 33 lane 0: got 1d35, expected 9aef``), and 106 in ``sof_many`` on the sequencer's assertion that at most ten frames are live.
