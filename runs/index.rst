@@ -27,6 +27,9 @@ run                         stage reached      WNS (ns)    TNS (ns)  hold    ove
 `release_1_2`_ top          SIGNOFF PASS       +0.260      0         +0.028  0         0      cells 419,072
 `release_1_3`_ part         SIGNOFF PASS       +0.134      0         +0.045  0         0      cells 308,116
 `release_1_3`_ top          SIGNOFF PASS       +0.273      0         +0.074  0         0      cells 419,761
+`release_1_4`_ part         SIGNOFF PASS       +0.134      0         +0.045  0         0      cells 308,116
+`release_1_4`_ top          SIGNOFF PASS       +0.119      0         +0.073  0         0      cells 453,680
+`rtl_mends`_ top first      detailed place     n/r         n/r       n/r     n/r       n/r    stopped, DPL-0008
 ==========================  =================  ==========  ========  ======  ========  =====  ================
 
 Slack is at the slow corner with ideal clocks, 5% derates and 0.25 ns setup
@@ -45,6 +48,8 @@ the kit's later standard-cell Liberty (0.1.4) in place of the platform's.
 .. _release_1_1: release_1_1.rst
 .. _release_1_2: release_1_2.rst
 .. _release_1_3: release_1_3.rst
+.. _release_1_4: release_1_4.rst
+.. _rtl_mends: rtl_mends.rst
 .. _part_place_trial: part_place_trial.rst
 .. _part_route_first: part_route_first.rst
 .. _part_signoff: part_signoff.rst
