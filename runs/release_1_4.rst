@@ -39,7 +39,7 @@ Runs
    * - Top, record
      - ``signoff run signoff/lfsu_top.toml --record``, own output folder: SIGNOFF PASS, 30 checks, figures written to ``runs/signoff.csv``
    * - Top, release run
-     - see Release run below
+     - ``signoff run signoff/lfsu_top.toml --release`` after the record, own output folder: SIGNOFF PASS, 31 checks, ``lock``, ``record`` and ``levels`` included
 
 The ECO read and left::
 
@@ -105,6 +105,8 @@ The shift-mode SDC's input delay on ``rst_n`` refers to a clock arrival of 3.523
   lfsu_top   shift  slow   setup   +22.5577  +22.5638  +0.0061  FAIL
 
 Both stand in ``signoff/pending``.
+
+CI (``.ci/run``) on a clean clone of commit ``c13905b``, which differs from the landed tree only in the README's and this record's release verdict, passed all 12 steps (998 s of steps).
 
 Antenna data of the views
 -------------------------

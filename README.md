@@ -25,7 +25,8 @@ PASS** in `signoff`, the project's sign-off tool, with 30 checks and the
 specification's limits compared (the `lock` check), and the kit's extra DRC
 rules pass on its GDS. The top failed only `record` in `make signoff-top`,
 since the mended row sequencer adds cells, endpoints and wire; after `signoff
-run --record` on the same build, its release run gives RELEASE_TOP_VERDICT.
+run --record` on the same build, its release run gives **SIGNOFF PASS** with 31 checks, the record and the lock
+compared.
 Two own checks miss and stand in `signoff/pending`: flat setup with the kit's
 later standard-cell Liberty (0.1.4) reads -0.065 ns on the row sequencer's
 lost-row test (+0.119 ns with the platform's Liberty that the flow and
@@ -37,7 +38,7 @@ every verdict.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | **PASS**, 30 checks; release run PASS, 30 checks | `runs/release_1_4.rst` |
-| Top sign-off | SIGNOFF PASS | RELEASE_TOP_ROW | `runs/release_1_4.rst` |
+| Top sign-off | SIGNOFF PASS | **PASS**, 31 checks, record compared, in the release run after `--record` (`make signoff-top` failed `record` alone on the larger row sequencer's cells, endpoints and wire) | `runs/release_1_4.rst` |
 | Main clock, setup, slow corner | 8.5 ns, 0.25 ns uncertainty, 5% derates | partition +0.134 ns, top +0.119 ns | `runs/release_1_4.rst` |
 | Hold, fast corner | 0.05 ns uncertainty | partition +0.045 ns, top +0.073 ns | `runs/release_1_4.rst` |
 | Port clock skew at the top | 0.5 ns (3% with macros) | 0.327 ns | `runs/release_1_4.rst` |
