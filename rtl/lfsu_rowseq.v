@@ -42,11 +42,10 @@ module lfsu_rowseq (
 
   // Frames carry a 4-bit tag and compare modulo 16, from the sequencer's
   // frame to the sensor's. At a frame start, the sensor's last frame keeps
-  // its tag if the sequencer is on it or if it holds a complete row in the
-  // ring that one of its output rows needs. Otherwise it is dropped whole and
-  // the new frame takes over its tag. Each frame between the two ends then
-  // holds a slot of its own until the sequencer reaches it, so at most ten
-  // frames are live.
+  // its tag if the sequencer is on it or if one of its output rows can still
+  // be sent. Otherwise it is dropped whole and the new frame takes over its
+  // tag. Each frame between the two ends then holds slots of its own until
+  // the sequencer reaches it, so at most ten frames are live.
   reg [15:0] frame_page;
   reg [15:0] frame_cut;
   reg [9:0]  frame_rows [0:15];
@@ -71,24 +70,56 @@ module lfsu_rowseq (
 
   integer   slot;
   reg [7:0] slot_complete;
-  reg       write_held;
 
   always @(*) begin
     slot_complete = slot_present;
     if (check_done & row_write)
       slot_complete[written_slot] = 1'b1;
-    write_held = 1'b0;
-    for (slot = 0; slot < 8; slot = slot + 1) begin
-      if (slot_complete[slot] && slot_frame[slot] == write_frame)
-        write_held = 1'b1;
+  end
+
+  // Output rows that can still be sent. A frame that has ended gets no more
+  // rows, so its output row r can be sent only if every source row from r-2
+  // to r+2 (within 0 to 511) is complete in the ring. Each slot is judged as
+  // the centre row r of such a window.
+  integer   centre;
+  integer   offset;
+  reg [7:0] slot_sendable;
+  reg [2:0] window_slot;
+  reg [6:0] window_high;
+
+  always @(*) begin
+    for (centre = 0; centre < 8; centre = centre + 1) begin
+      slot_sendable[centre] = slot_complete[centre];
+      for (offset = 0; offset < 5; offset = offset + 1) begin
+        window_slot = centre[2:0] + offset[2:0] - 3'd2;
+        // bits 8 to 3 of the source row, and bit 6 set below row 0 or above 511
+        if (centre + offset < 2)
+          window_high = {1'b0, slot_row[centre]} - 7'd1;
+        else if (centre + offset > 9)
+          window_high = {1'b0, slot_row[centre]} + 7'd1;
+        else
+          window_high = {1'b0, slot_row[centre]};
+        if (offset != 2 && !window_high[6]
+            && !(slot_complete[window_slot] && slot_frame[window_slot] == slot_frame[centre]
+                 && slot_row[window_slot] == window_high[5:0]))
+          slot_sendable[centre] = 1'b0;
+      end
     end
   end
 
   // frame start: take over the tag of a sensor frame that the sequencer has
-  // not reached and that holds no needed row
-  wire [9:0] write_rows = event_frame_end ? event_frame_rows : frame_rows[write_frame];
-  wire       write_void = ~write_held | (write_rows < 10'd3);
-  wire       frame_reuse = event_frame_begin & ~seq_idle & (frame_span != 4'd0) & write_void;
+  // not reached and that has no output row that can be sent
+  reg write_live;
+
+  always @(*) begin
+    write_live = 1'b0;
+    for (slot = 0; slot < 8; slot = slot + 1) begin
+      if (slot_sendable[slot] && slot_frame[slot] == write_frame)
+        write_live = 1'b1;
+    end
+  end
+
+  wire       frame_reuse = event_frame_begin & ~seq_idle & (frame_span != 4'd0) & ~write_live;
   wire [3:0] begin_frame = frame_reuse ? write_frame : next_frame;
 
   // rows issued and not yet finished, oldest first. The newest read_count of
@@ -100,23 +131,43 @@ module lfsu_rowseq (
   reg [2:0] read_count;
 
   // lost-row test, first step: look up the slot that the new row would take
-  // and the rows that may still need the row held there. Row numbers in this
-  // test carry an offset of 3, so the last row kept in a cut frame (rows - 3)
-  // never goes negative.
+  // and the output rows that may still need the row held there. Row numbers
+  // in this test carry an offset of 3, so that they never go negative.
   wire [2:0] begin_slot = event_row_index[2:0];
   wire [3:0] held_frame = slot_frame[begin_slot];
   wire [8:0] held_row = {slot_row[begin_slot], begin_slot};
   wire       held_stale = event_frame_begin & (held_frame == begin_frame);
-  // a frame that ends in this cycle has its row count on the event only
-  wire       held_ending = event_frame_end & (held_frame == write_frame);
-  wire       held_cut = held_ending ? (event_frame_rows != 10'd512) : frame_cut[held_frame];
-  wire [9:0] held_rows = held_ending ? event_frame_rows : frame_rows[held_frame];
-  wire [9:0] held_limit = held_cut ? held_rows : 10'd514;
+  // A frame that ends in this cycle has all its rows already. A frame still
+  // under way may get the rest of the window, so each output row from
+  // held_row - 2 to held_row + 2 counts as needing the held row.
+  wire       held_ended = (held_frame != write_frame) | event_frame_end;
   wire [9:0] held_near = {1'b0, held_row} + 10'd1;
   wire [9:0] held_reach = {1'b0, held_row} + 10'd5;
-  wire [9:0] held_low = (held_row < 9'd2) ? 10'd3 : held_near;
-  wire [9:0] held_bound = (held_row > 9'd509) ? 10'd514 : held_reach;
-  wire [9:0] held_last = (held_limit < held_bound) ? held_limit : held_bound;
+  wire [9:0] open_low = (held_row < 9'd2) ? 10'd3 : held_near;
+  wire [9:0] open_last = (held_row > 9'd509) ? 10'd514 : held_reach;
+
+  // of an ended frame, only the output rows that can still be sent: the
+  // window centred on output row held_row - 2 + j, for j from 0 to 4
+  integer    place;
+  reg [4:0]  held_send;
+  reg [2:0]  send_slot;
+  reg [9:0]  send_row;
+  reg [9:0]  ended_last;
+
+  always @(*) begin
+    ended_last = 10'd0;
+    for (place = 0; place < 5; place = place + 1) begin
+      send_slot = begin_slot + place[2:0] - 3'd2;
+      send_row = {1'b0, held_row} + place[9:0] - 10'd2;
+      held_send[place] = slot_sendable[send_slot] && slot_frame[send_slot] == held_frame
+                         && !send_row[9] && slot_row[send_slot] == send_row[8:3];
+      if (held_send[place])
+        ended_last = send_row + 10'd3;
+    end
+  end
+
+  wire [9:0] held_low = held_ended ? 10'd3 : open_low;
+  wire [9:0] held_last = held_ended ? ended_last : open_last;
 
   // a row written into this slot in this cycle is not complete
   reg       check_valid;

@@ -327,7 +327,8 @@ module lfsu_tb;
   endfunction
 
   // a row is provably written when every output row that needs the previous tenant of its slot had its
-  // fft_eol accepted more than 8 cycles earlier, or was dropped by then
+  // fft_eol accepted more than 8 cycles earlier, or was dropped by then, or can never be sent because its
+  // frame has ended without one of its source rows complete
   function automatic bit slot_free(int slot, longint at);
     frame_record previous = slot_frame[slot];
     int old_row = slot_row[slot];
@@ -342,6 +343,8 @@ module lfsu_tb;
       if (previous.eol_at[row] >= 0 && at - previous.eol_at[row] > 8)
         continue;
       if (!previous.sent[row] && previous.passed(row, at - 8))
+        continue;
+      if (previous.ended && previous.ended_at <= at && !previous.model.can_issue(row))
         continue;
       return 0;
     end
@@ -515,6 +518,9 @@ module lfsu_tb;
   int stall_longest = 1;
   int stall_left = 0;
   longint hold_until = 0;
+  // fft_ready low for hold_length cycles from the cycle that beat 0 of spectrum hold_spectrum is on the port
+  longint hold_spectrum = -1;
+  int hold_length = 0;
 
   // stall accounting and the greedy adversary
   bit greedy = 0;
@@ -536,6 +542,10 @@ module lfsu_tb;
     else if (stall_permille > 0 && random_range(0, 999) < stall_permille) begin
       stall_left = random_range(1, stall_longest) - 1;
       ready = 0;
+    end
+    if (rst_n && judge_clk && fft_valid === 1'b1 && beat == 0 && spectra_total == hold_spectrum) begin
+      hold_until = cycle + hold_length;
+      hold_spectrum = -1;
     end
     if (cycle < hold_until)
       ready = 0;
@@ -1540,6 +1550,8 @@ module lfsu_tb;
                                       "output row needs (specification, Lost and dropped rows)"};
   localparam string RULE_NEEDED_SLOT = {"a source row whose slot an unfinished output row still needs is lost ",
                                         "(specification, Lost and dropped rows)"};
+  localparam string RULE_VOID_FRAME = {"a previous frame none of whose output rows can be sent is dropped whole at ",
+                                       "once and its slots are free (specification, Line and frame errors)"};
   localparam string RULE_CUT_SENT = {"output rows of a cut frame whose source rows all arrived are sent ",
                                      "(interface, Early frame start)"};
 
@@ -1764,6 +1776,75 @@ module lfsu_tb;
     expect_sent(base + 1, 3, 14, RULE_CUT_SENT);
     expect_sent(base + 2, 3, 6, RULE_CUT_SENT);
     expect_lost(3, 3, RULE_NEEDED_SLOT);
+  endtask
+
+  // A frame of three rows whose row 0 is short can send no output row, so the next frame start drops it
+  // whole and frees its slots. A stall within the allowance keeps the sequencer on earlier frames meanwhile.
+  task automatic run_cut_void();
+    int base = frames.size();
+    lossless = 0;
+    load_page(0, MAP_SMOOTH);
+    load_tilted_grid(0);
+    set_windows(0, 40, 88, 128);
+    enable_engine();
+    sensor_idle(50);
+    hold_spectrum = spectra_total + 442;
+    hold_length = 450;
+    fork
+      begin
+        send_frame(512);
+        send_row(1, 1);
+        for (int row = 1; row < 512; row++)
+          send_row(0, 1);
+        send_row(1, 1);
+        send_row(0);
+        send_row(0);
+        send_row(1, 10);
+        for (int row = 1; row < 512; row++)
+          send_row(0);
+        sensor_idle(10);
+      end
+      begin
+        wait_row(base + 3, 12);
+        expect_sent(base + 0, 0, 511, RULE_FREE_SLOT);
+      end
+    join
+    drain();
+    check_counters();
+    expect_sent(base + 0, 0, 511, RULE_FREE_SLOT);
+    expect_sent(base + 3, 3, 511, RULE_VOID_FRAME);
+    expect_lost(0, 0, RULE_VOID_FRAME);
+  endtask
+
+  // The same after a stall beyond the allowance: the frame start after the void frame comes while the
+  // sequencer still drops the rows of the frame before it.
+  task automatic run_cut_void_stall();
+    int base = frames.size();
+    lossless = 0;
+    load_page(0, MAP_SMOOTH);
+    load_tilted_grid(0);
+    set_windows(0, 40, 88, 128);
+    enable_engine();
+    sensor_idle(50);
+    hold_spectrum = spectra_total + 100;
+    hold_length = 1000000;
+    fork
+      begin
+        send_frame(512);
+        hold_spectrum = -1;
+        hold_until = cycle;
+        send_row(1, 259);
+        send_row(0);
+        send_row(0);
+        send_row(1, 10);
+        for (int row = 1; row < 512; row++)
+          send_row(0);
+        sensor_idle(10);
+      end
+    join
+    drain();
+    check_counters(1);
+    expect_sent(base + 2, 4, 511, RULE_VOID_FRAME);
   endtask
 
   task automatic run_errors();
@@ -2095,6 +2176,8 @@ module lfsu_tb;
       "cut_overwrite": run_cut_overwrite();
       "cut_next": run_cut_next();
       "cut_lost": run_cut_lost();
+      "cut_void": run_cut_void();
+      "cut_void_stall": run_cut_void_stall();
       "allowance": run_allowance();
       "rstread": run_rstread();
       default: fail($sformatf("unknown test %s", name));

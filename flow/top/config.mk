@@ -39,6 +39,7 @@ export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/partitions.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/guides.tcl
 export TOP_GUIDE_DENSITY = 0.35
+export TOP_ROWSEQ_DENSITY = 0.55
 export TOP_CORNER_CLEAR = 300
 export TOP_NORTH_BUS_LANE = 80
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl

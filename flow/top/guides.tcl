@@ -47,13 +47,14 @@ proc members {pattern} {
 }
 
 # length across the region that holds the members at the guide density along the given length
-proc depth {members length} {
+proc depth {members length {density ""}} {
+  if {$density eq ""} { set density $::env(TOP_GUIDE_DENSITY) }
   set area 0.0
   foreach inst $members {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
-  return [expr {round(max($area / $::env(TOP_GUIDE_DENSITY) / $length, [ord::microns_to_dbu 30]))}]
+  return [expr {round(max($area / $density / $length, [ord::microns_to_dbu 30]))}]
 }
 
 # Regions are kept small, clear of a lane along the core edge for the port buffers, and on whole
@@ -126,10 +127,13 @@ dict for {q band} $bands {
 lassign $north_y y_low y_high
 set y_low [expr {$y_low + [ord::microns_to_dbu $::env(TOP_NORTH_BUS_LANE)]}]
 
-# row sequencer, clear of the corner where the buses turn
+# Row sequencer, clear of the corner where the buses turn. At the common guide density its
+# region came to 1,155 by 75 um on the build of d869368, and the lost-row test's gates drove
+# 0.06 pF across it (flat setup -0.065 ns with the kit's Liberty), so it is packed closer.
 set rowseq [members {^u_rowseq\.}]
 set x_low [expr {[lindex $west_x 1] + $halo + [ord::microns_to_dbu $::env(TOP_CORNER_CLEAR)]}]
-set rowseq_box [guide rowseq $rowseq $x_low $y_low [expr {$x_low + [depth $rowseq [expr {$y_high - $y_low}]]}] $y_high]
+set rowseq_depth [depth $rowseq [expr {$y_high - $y_low}] $::env(TOP_ROWSEQ_DENSITY)]
+set rowseq_box [guide rowseq $rowseq $x_low $y_low [expr {$x_low + $rowseq_depth}] $y_high]
 
 # registers and the APB slave, centred on the APB pins
 set registers [members {^u_(regs|apb|prst_sync)\.}]
