@@ -525,7 +525,12 @@ module lfsu_tb;
   // stall accounting and the greedy adversary
   bit greedy = 0;
   int greedy_from = 10;
+  // The beat at which stall cycles are taken: -1 any beat, -2 one random beat in each spectrum. The
+  // first stall may start at a beat of its own (greedy_first_at, -3 for the same as greedy_at).
   int greedy_at = -1;
+  int greedy_first_at = -3;
+  bit greedy_started = 0;
+  int greedy_beat = 0;
   int allowance_frames = 2;
   int allowance_base = 450;
   int allowance_per_row = 3;
@@ -557,10 +562,18 @@ module lfsu_tb;
       while (run_spectrum < spectrum) begin
         run_excess = ((run_excess > 0) ? run_excess : 0) - allowance_per_row;
         run_spectrum++;
+        if (greedy_at == -2)
+          greedy_beat = random_range(0, 255);
       end
-      if (greedy && spectrum >= greedy_from && (greedy_at < 0 || beat == greedy_at) &&
-          run_excess < allowance_base)
-        ready = 0;
+      if (greedy && spectrum >= greedy_from && run_excess < allowance_base) begin
+        automatic int at = (greedy_at == -2) ? greedy_beat : greedy_at;
+        if (!greedy_started && greedy_first_at != -3)
+          at = greedy_first_at;
+        if (at < 0 || beat == at) begin
+          ready = 0;
+          greedy_started = 1;
+        end
+      end
       if (!ready)
         run_excess++;
       if (run_excess > run_excess_max)
@@ -1550,6 +1563,8 @@ module lfsu_tb;
                                       "output row needs (specification, Lost and dropped rows)"};
   localparam string RULE_NEEDED_SLOT = {"a source row whose slot an unfinished output row still needs is lost ",
                                         "(specification, Lost and dropped rows)"};
+  localparam string RULE_SENDABLE = {"a source row is lost only when its slot holds a row that an output row which ",
+                                     "can still be sent needs (specification, Lost and dropped rows)"};
   localparam string RULE_VOID_FRAME = {"a previous frame none of whose output rows can be sent is dropped whole at ",
                                        "once and its slots are free (specification, Line and frame errors)"};
   localparam string RULE_CUT_SENT = {"output rows of a cut frame whose source rows all arrived are sent ",
@@ -1847,6 +1862,32 @@ module lfsu_tb;
     expect_sent(base + 2, 4, 511, RULE_VOID_FRAME);
   endtask
 
+  // A frame cut after row 10, whose row 6 is short, can send output rows 0 to 3 only. The sequencer still
+  // waits on its output row 8 when the next frame's row 1 arrives, and row 9 in that slot is needed by no
+  // output row that can be sent, so row 1 is written.
+  task automatic run_cut_window();
+    int base = frames.size();
+    lossless = 0;
+    load_page(0, MAP_SMOOTH);
+    load_tilted_grid(0);
+    set_windows(0, 40, 88, 128);
+    enable_engine();
+    sensor_idle(50);
+    send_frame(6);
+    send_row(0, 100);
+    for (int row = 7; row < 11; row++)
+      send_row(0);
+    send_row(1, 1);
+    for (int row = 1; row < 13; row++)
+      send_row(0);
+    sensor_idle(10);
+    drain();
+    check_counters();
+    expect_sent(base, 0, 3, RULE_CUT_SENT);
+    expect_sent(base + 1, 3, 10, RULE_SENDABLE);
+    expect_lost(0, 0, RULE_SENDABLE);
+  endtask
+
   task automatic run_errors();
     bit [31:0] data;
     bit error;
@@ -2017,6 +2058,7 @@ module lfsu_tb;
     void'($value$plusargs("stall_base=%d", allowance_base));
     void'($value$plusargs("stall_per_row=%d", allowance_per_row));
     void'($value$plusargs("stall_at=%d", greedy_at));
+    void'($value$plusargs("stall_first_at=%d", greedy_first_at));
     void'($value$plusargs("stall_frames=%d", allowance_frames));
     load_page(0, MAP_SMOOTH);
     set_windows(0, 40, 88, 128);
@@ -2178,6 +2220,7 @@ module lfsu_tb;
       "cut_lost": run_cut_lost();
       "cut_void": run_cut_void();
       "cut_void_stall": run_cut_void_stall();
+      "cut_window": run_cut_window();
       "allowance": run_allowance();
       "rstread": run_rstread();
       default: fail($sformatf("unknown test %s", name));
