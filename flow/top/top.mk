@@ -14,7 +14,7 @@ TOP_PART_FILES = $(addprefix $(TOP_PART_VIEWS)/,lfsu_part.lef lfsu_part_slow.lib
 top_synth_inputs = flow/top/config.mk flow/top/rtl.mk flow/top/constraints/func.sdc $(TOP_RTL) $(TOP_PART_FILES)
 top_floorplan_inputs = flow/top/config.mk $(addprefix flow/top/, scan.tcl \
   outline.tcl tracks.tcl fastroute.tcl pins.tcl partitions.tcl guides.tcl rows.tcl pdn.tcl)
-top_place_inputs = flow/top/config.mk flow/top/keepout.tcl flow/top/stitch.tcl flow/top/place.tcl
+top_place_inputs = flow/top/config.mk flow/top/keepout.tcl flow/top/stitch.tcl flow/top/place.tcl flow/top/crossings.tcl
 top_cts_inputs = flow/top/config.mk flow/top/top.mk flow/top/release_guides.tcl flow/top/clock_regions.tcl flow/top/clock_gates.tcl flow/top/clock_balance.tcl flow/top/hold_mend.tcl flow/top/cts.tcl flow/top/constraints/flow.sdc flow/top/constraints/func.sdc
 top_grt_inputs = flow/top/config.mk flow/top/top.mk flow/top/antennas.tcl flow/top/fastroute.tcl flow/top/global_route.tcl
 top_route_inputs = flow/top/config.mk
