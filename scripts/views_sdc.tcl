@@ -137,7 +137,8 @@ dict for {command count} $called {
 }
 
 # Every port delay counts from the mean clock arrival, so each one written must name its
-# reference pin. write_sdc writes the pin that at_mean_arrival chose with every corner loaded.
+# reference pin. write_sdc writes the pin that at_mean_arrival chose with the session's corners
+# loaded (the timing corners, see scripts/views.mk).
 set references {}
 set delays 0
 foreach command $commands {
@@ -164,6 +165,18 @@ dict for {clock pins} $references {
   set pin [lindex [dict keys $pins] 0]
   if {[llength [get_pins -quiet $pin]] != 1} { error "views: reference pin $pin is not found in $level" }
   puts "views: $level $mode $clock reference pin $pin"
+  lassign [::clock_arrival::measure $clock] name arrivals means
+  set found 0
+  dict for {sink corners} $arrivals {
+    if {[sta::get_full_name $sink] ne $pin} continue
+    set found 1
+    dict for {corner time} $corners {
+      puts [format "views: %s %s %s reference pin at %s: %.4f ns, %.1f ps from the mean of %.4f ns" $level $mode \
+        $clock $corner [expr {$time * 1e9}] [expr {($time - [dict get $means $corner]) * 1e12}] \
+        [expr {[dict get $means $corner] * 1e9}]]
+    }
+  }
+  if {!$found} { error "views: reference pin $pin is no sink of $clock" }
 }
 
 # write_sdc gives every value in the session's units, which are the Liberty's, and writes
