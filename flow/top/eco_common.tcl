@@ -10,8 +10,12 @@
 # extraction with the LEF's cut resistances, scaled per corner in the same way.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# A second round (TOP_ECO_ROUND 2, see flow/top/top.mk) starts from the first round's result,
+# which the stage copies to TOP_ECO_INPUT, and names its reports with a suffix of its own.
+set ::eco_round [expr {[info exists ::env(TOP_ECO_ROUND)] ? $::env(TOP_ECO_ROUND) : 1}]
+set ::eco_suffix [expr {$::eco_round == 1 ? "" : "_round$::eco_round"}]
 if {![info exists ::eco_design]} {
-  set ::eco_design 5_3_fillcell.odb
+  set ::eco_design [expr {[info exists ::env(TOP_ECO_INPUT)] ? $::env(TOP_ECO_INPUT) : "5_3_fillcell.odb"}]
 }
 load_design $::eco_design 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -23,6 +27,10 @@ set ::eco_edits $::env(RESULTS_DIR)/5_4_eco_edits.txt
 # reruns the whole top from synthesis.
 set ::eco_setup_margin 0.1
 set ::eco_hold_floor 0.02
+# After the first round's rerouting, a setup slack at slow or at kit under this floor calls for a
+# second round on the rerouted database: on the build of d869368 the kit's setup read +0.101 ns
+# on the wires before the first round's rerouting and -0.065 ns after it.
+set ::eco_round_floor 0.03
 
 # cut resistances as the technology LEF gives them
 proc eco_cut_resistances {} {

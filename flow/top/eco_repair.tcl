@@ -9,10 +9,10 @@ set kit_setup [eco_kit_setup]
 puts [format "eco before: setup slow %.3f ns, hold fast %.3f ns, setup with the kit's Liberty %.3f ns, hold at fast with it %.3f ns" \
   $setup $hold $kit_setup [eco_kit_hold]]
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
-  > $::eco_reports/5_4_eco_before.rpt
+  > $::eco_reports/5_4_eco_before${::eco_suffix}.rpt
 if {[eco_has_kit]} {
   report_checks -path_delay max -corner kit -group_path_count 5 -fields {slew cap fanout} -digits 3 \
-    > $::eco_reports/5_4_eco_before_kit.rpt
+    > $::eco_reports/5_4_eco_before_kit${::eco_suffix}.rpt
 }
 
 set block [ord::get_db_block]
@@ -20,6 +20,7 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+puts "eco: round $::eco_round on $::eco_design"
 
 # Sizing only, with the routed wires' extracted load: buffering would need global routes,
 # which a session that starts from the routed database does not have (RSZ-0074), and pin

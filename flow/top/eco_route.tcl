@@ -108,7 +108,7 @@ dict for {name state} $changed {
 puts "eco: cells $counts; [dict size $nets] nets routed again"
 global_route -end_incremental
 
-set drt_args [list -output_drc $::eco_reports/5_4_eco_drc.rpt -output_maze $::eco_results/maze_eco.log -verbose 1]
+set drt_args [list -output_drc $::eco_reports/5_4_eco_drc${::eco_suffix}.rpt -output_maze $::eco_results/maze_eco${::eco_suffix}.log -verbose 1]
 detailed_route {*}$drt_args
 set violations [detailed_route_num_drvs]
 puts "eco: detailed route ends with $violations violations"
@@ -170,7 +170,7 @@ proc eco_hop_guides {net} {
 }
 
 for {set round 1} {$round <= 3} {incr round} {
-  set names [eco_antenna_nets $::eco_reports/5_4_eco_antennas_$round.log]
+  set names [eco_antenna_nets $::eco_reports/5_4_eco_antennas${::eco_suffix}_$round.log]
   if {[llength $names] == 0} {
     break
   }
@@ -196,7 +196,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # resized buffer (net4419, Metal4 at 281.5) kept its violation through all three rounds above,
 # since it had no long guide left to move.
 for {set round 1} {$round <= 3} {incr round} {
-  set count [check_antennas -report_file $::eco_reports/5_4_eco_antennas_diodes_$round.log]
+  set count [check_antennas -report_file $::eco_reports/5_4_eco_antennas_diodes${::eco_suffix}_$round.log]
   if {$count == 0} {
     break
   }
@@ -205,7 +205,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set violations [detailed_route_num_drvs]
   puts "eco: diode round $round: $count antenna violations before, detailed route ends with $violations violations"
 }
-set antennas [check_antennas -report_file $::eco_reports/5_4_eco_antennas.log]
+set antennas [check_antennas -report_file $::eco_reports/5_4_eco_antennas${::eco_suffix}.log]
 puts "eco: $antennas antenna violations left"
 if {$violations > 0} {
   error "eco: $violations routing violations after the ECO"

@@ -1,8 +1,8 @@
 # Buffer-tree nets across the partition cluster are taken apart first (crossings.tcl), and the
 # loads that moved are repaired, which may buffer again.
 source $::env(TOP_FLOW_DIR)/crossings.tcl
-estimate_parasitics -placement
 crossing_mend place
+estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 crossing_mend repair
 detailed_placement

@@ -81,13 +81,27 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/stamps/r
 # repair on a fresh extraction, routing of the edits, and a report on a second extraction.
 # Each output is removed first and must exist afterwards.
 TOP_ECO_EDITS := $(TOP_RESULTS)/5_4_eco_edits.txt
+TOP_ECO_LOGS := $(TOP_WORK)/logs/ihp-sg13g2/lfsu_top/base
+# Where the first round's check reads setup under its floor (eco_common.tcl), a second round
+# repairs and routes again from the first round's result.
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_WORK)/stamps/eco.sha256
-	rm -f $@ $(TOP_ECO_EDITS)
+	rm -f $@ $(TOP_ECO_EDITS) $(TOP_RESULTS)/5_4_eco_round1.odb $(TOP_RESULTS)/5_4_eco_edits_round1.txt
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair $(TOP_KIT_ECO)
 	test -f $(TOP_ECO_EDITS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	test -f $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check $(TOP_KIT_ECO) || { rm -f $@; exit 1; }
+	if grep -q '^eco: another round' $(TOP_ECO_LOGS)/5_4_eco_check.log; then \
+	  mv $@ $(TOP_RESULTS)/5_4_eco_round1.odb && mv $(TOP_ECO_EDITS) $(TOP_RESULTS)/5_4_eco_edits_round1.txt && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair_round2 \
+	    TOP_ECO_ROUND=2 TOP_ECO_INPUT=5_4_eco_round1.odb $(TOP_KIT_ECO) && \
+	  test -f $(TOP_ECO_EDITS) && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_round2 \
+	    TOP_ECO_ROUND=2 TOP_ECO_INPUT=5_4_eco_round1.odb && \
+	  test -f $@ && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_round2 \
+	    TOP_ECO_ROUND=2 $(TOP_KIT_ECO) || { rm -f $@; exit 1; }; \
+	fi
 	$(TOP_ORFS) do-5_route.sdc
 
 # The partition's GDS comes with its views and is merged as the cell of all four instances.
