@@ -206,13 +206,28 @@ Bench runs are runs of the ``lfsu_top`` testbench, named by their ``test`` argum
    * - 38
      - Stalls of exactly 450 + 3N cycles from a greedy FFT block: one source row lost, since the ring slack was 452 cycles and the estimate of 494 rested on a row latency of 25 cycles where 73 were measured.
      - high
-     - A slot is released when the rows that need it have been read from the banks, which gives 455 cycles plus what the lane FIFOs hold; the interface states the allowance at every depth (450 + N at depth 8).
+     - A slot is released when the rows that need it have been read from the banks, which gives 455 cycles plus what the lane FIFOs hold; the interface states the allowance at every depth.
      - Bench run ``allowance``, ``scripts/allowance_sweep.sh``; ``runs/rtl_mends.rst``
    * - 39
      - ``rst_n`` falling just after the ``clk`` side raised ack: the synchronous reset cleared the response as the ``pclk`` side took it, and the read ended OKAY with 0.
      - medium
      - The response registers take no reset.
      - Bench run ``rstread``; ``runs/rtl_mends.rst``
+   * - 40
+     - Frame 0 with a stall of 450 cycles from spectrum 442, a frame of 512 one-beat rows, a frame of a one-beat row 0 and whole rows 1 and 2, then a frame whose row 0 has 10 beats: the frame of three rows kept its slots since it held complete rows, though every output row of it needed the short row 0, and the last frame's rows 1 and 2 were lost and its output rows 3 and 4 dropped.
+     - medium
+     - A frame start drops the previous frame whole when none of its output rows can be sent, and the lost-row test counts only output rows of an ended frame that can be sent.
+     - Bench runs ``cut_void``, ``cut_void_stall`` and ``cut_window``; ``runs/void_frames.rst``
+   * - 41
+     - At depth 8, a first stall of 450 cycles and then one stall cycle a spectrum at another beat, each run of N spectra at 450 + N: one source row lost and five output rows dropped. The greedy pattern had met the allowances of 450 + N, 450 + 2N and 450 + 3N at depths 8 to 12 only with its stalls at one beat.
+     - medium
+     - The interface states the allowances that 65 stall patterns, their beats fixed, late or random, meet at each depth run: 440 + N, 440 + 2N and 440 + 3N at depths 8, 9 and 10 to 15.
+     - ``scripts/allowance_patterns.py``, ``scripts/allowance_sweep.sh``; ``runs/void_frames.rst``
+   * - 42
+     - ``rst_n`` low for 4 to 8 ``clk`` cycles with ``pclk`` at 50 or 100 ns: the ``pclk`` side may miss the engine reset, and an access that the pulse meets ends later than Error responses states.
+     - low
+     - The integration notes, interface and specification require ``rst_n`` low for at least 2 ``pclk`` cycles as well as 3 ``clk`` cycles, under which the stated responses hold.
+     - Reasoning on the synchronizer; not run in the bench (its ``pclk`` is 20 ns); ``runs/void_frames.rst``
 
 SRAM figures were also corrected in the review.
 The clock to output is about 6.6 ns for the banks and 6.4 ns for the map SRAM at the slow corner, and the SRAM inputs need up to about 1.07 ns of hold there.

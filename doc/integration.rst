@@ -444,7 +444,9 @@ Both resets are active low, asserted asynchronously and released through two-sta
      - The APB slave returns to idle and the access in flight gets no response. That access is carried out completely or not at all in the ``clk`` domain. The datapath, the registers and the FFT port are not affected.
 
 Either reset may be asserted alone at any time, and no order between the two is required.
-``clk`` must run while ``rst_n`` is low, for at least three cycles, because the SRAM enables and the map write path take their reset through a synchronizer from the pin.
+``rst_n`` must be held low for at least three ``clk`` cycles while ``clk`` runs, because the SRAM enables and the map write path take their reset through a synchronizer from the pin, and for at least two ``pclk`` cycles, so that the ``pclk`` side's synchronizer sees the engine reset.
+The APB responses to ``rst_n`` that the interface states (APB3 behaviour, Error responses, and Resets) hold under both limits.
+After a shorter ``rst_n`` the ``pclk`` side may miss the reset, and an access that it meets is then served or refused by the ``clk`` side once that has left reset, later than those bounds; the access is still carried out completely or not at all, and no other word changes.
 The testbench never holds ``rst_n`` low for fewer than nine ``clk`` cycles.
 ``presetn`` acts without a clock, and the testbench pulses it for one to three ``pclk`` cycles.
 A partition may leave reset one ``clk`` cycle apart from the top, which no traffic can meet because the engine stays disabled until software writes ``CTRL``.

@@ -31,7 +31,7 @@ In ``shift`` every port has a budget of 10 ns of the 40 ns clock.
      - 1
      - async
      - 
-     - Reset of the ``clk`` domain, active low
+     - Reset of the ``clk`` domain, active low, held low for at least 3 ``clk`` and 2 ``pclk`` cycles (integration notes, Clocks and resets)
    * - ``pclk``
      - in
      - 1
@@ -305,7 +305,7 @@ Accesses are carried out one at a time, in the order of the bus.
      - ``apb_pslverr`` high, write ignored, ``apb_prdata`` 0. The number of wait states is not specified.
    * - ``clk`` domain in reset, as the ``pclk`` side sees it, when the access starts
      - Ends in its second access-phase cycle with ``apb_pslverr`` high, write ignored, ``apb_prdata`` 0. No request reaches the ``clk`` domain.
-   * - ``rst_n`` asserted while the access waits
+   * - ``rst_n`` asserted while the access waits, and held low for at least 2 ``pclk`` cycles
      - Ends with ``apb_pslverr`` high within 4 ``pclk`` cycles of ``rst_n`` falling, ``apb_prdata`` 0. A write may or may not have been carried out (see Resets). An access whose ``clk`` side had already answered when ``rst_n`` fell may instead end normally, with the data that it read.
 
 No other access gets ``apb_pslverr``.
@@ -527,7 +527,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Long line
      - Beats after beat 259 are ignored until the next row start, and ``LONG_LINE`` is set. The row itself is complete.
    * - Early frame start
-     - ``EARLY_SOF`` is set. Output rows of the cut frame whose source rows all arrived are sent. The others are dropped and counted, and their slots are freed at once for the new frame. A frame cut after row 300 sends rows 0 to 298 and drops rows 299 to 511. Any number of frame starts may follow each other, also during a stall, and each frame's rows are written wherever their slots are free.
+     - ``EARLY_SOF`` is set. Output rows of the cut frame whose source rows all arrived are sent. The others, also those that need a short row, are dropped and counted, and their slots are freed at once for the new frame. A cut frame none of whose output rows can be sent is dropped whole at the frame start. A frame cut after row 300 sends rows 0 to 298 and drops rows 299 to 511. Any number of frame starts may follow each other, also during a stall, and each frame's rows are written wherever their slots are free.
    * - Missing frame start
      - Rows after row 511 are ignored and not counted, and ``EXTRA_ROW`` is set. The frame that lacks its start is lost as a whole, and the engine resumes at the next ``sensor_sof``.
    * - Beats before the first frame start after reset
@@ -548,37 +548,33 @@ Within this allowance, at full sensor rate, no source row is lost.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 20 20 60
 
    * - ``LANE_FIFO_DEPTH``
      - Allowance over N rows
-     - Largest allowance met in the testbench
+     - Stall patterns run in the testbench
    * - 24 (default)
      - 450 + 3N
-     - 464 + 3N
-   * - 20 to 23
+     - 89 patterns at 450 + 3N, every one met
+   * - 16 to 23
      - 450 + 3N
-     - 459 + 3N at 20
-   * - 16 to 19
-     - 450 + 3N
-     - 456 + 3N at 16
-   * - 12 to 15
-     - 450 + 3N
-     - 452 + 3N at 12
-   * - 10 and 11
-     - 450 + 3N
-     - 450 + 3N at 10
+     - 65 patterns at 450 + 3N at depths 16 and 20, every one met
+   * - 10 to 15
+     - 440 + 3N
+     - 65 patterns at 440 + 3N at depths 10 and 12, every one met; at 450 + 3N a source row was lost in 27 of 64 patterns at depth 10 and in 4 of 64 at depth 12
    * - 9
-     - 450 + 2N
-     - 450 + 2N
+     - 440 + 2N
+     - 65 patterns at 440 + 2N, every one met; at 450 + 2N a row was lost in 36 of 64
    * - 8
-     - 450 + N
-     - 450 + N
+     - 440 + N
+     - 65 patterns at 440 + N, every one met; a row was lost in 24 of 64 patterns at 450 + N and in 2 of 64 at 448 + N
 
 The allowance rests on the ring slack of 455 cycles (see the specification, section Ring slack), to which the lane FIFOs add what they absorb.
 Below a depth of 12 the FIFOs hold too few entries to keep the partitions running through short stalls, so each stall cycle costs the partitions more than one cycle and the term per row is smaller.
-The testbench run ``allowance`` stalls whenever every run of rows stays within the allowance, from any beat of a spectrum or from one given beat.
-Every allowance in the table is met at depths 8, 9, 10, 12, 16, 20 and 24, from any beat and from beats 64, 128 and 255, and the depths between them were not run.
+The testbench run ``allowance`` stalls from spectrum 10 whenever every run of rows stays within the allowance, and it can take the first, long stall at one beat of a spectrum and the later stall cycles at another.
+The patterns (``scripts/allowance_patterns.py``) take the first stall and the later ones at one beat (any beat, 0, 1, 64, 128, 129, 200 or 255), the first at beat 0 and the later ones at beat 1, 64, 128, 129, 200 or 255, the first at beat 0, 13, 64, 128 or 200 and the later ones at beat 192, 224, 239, 247 or 255, 16 (at depth 24, 40) with both beats drawn at random, and 10 with the first at a random beat and the later ones at a random beat of each spectrum.
+Depths 11, 13 to 15, 17 to 19 and 21 to 23 were not run.
+The patterns bound the allowance from above: they are no proof for every pattern within it.
 Beyond the allowance, source rows are lost and output rows dropped as stated above, and every spectrum that is sent is still correct.
 
 Resets
@@ -592,7 +588,7 @@ Resets
      - Outcome
    * - ``rst_n`` alone, in mid-traffic
      - Every ``clk`` register returns to its reset value at once, and the engine is disabled. ``fft_valid`` falls at once, also in the middle of a spectrum, so the FFT block must discard a spectrum without ``fft_eol``. Sensor beats are ignored while the reset lasts. An APB access that waits ends as stated in APB3 behaviour, Error responses. A map write in flight is carried out completely or not at all, and no other word changes. The map contents are kept, and ``WINDOW_BASE``, ``WINDOW_ACTIVE``, ``CTRL`` and the counters return to 0.
-   * - Access starting in the first ``pclk`` cycle after ``rst_n`` rises
+   * - Access starting in the first ``pclk`` cycle after ``rst_n`` rises, with ``rst_n`` held low for at least 2 ``pclk`` cycles
      - Depending on the phase of the two clocks, ends with ``apb_pslverr`` after one wait state, or waits until the ``clk`` side is idle and is then served normally. Accesses that start up to 6 ``pclk`` cycles after ``rst_n`` rises end in either of these ways. Later accesses are served normally.
    * - Sensor beat in the first ``clk`` cycle after ``rst_n`` rises
      - Ignored, as every beat until the first enabled frame start.

@@ -246,7 +246,9 @@ Lost and dropped rows
 
 A source row (F, w) is lost when, as its first beat is at the port register, slot w mod 8 holds a complete row (F', o) that an output row still needs.
 That is the case when some output row (F', r) with o − 2 ≤ r ≤ o + 2 has been neither read nor dropped.
-Rows due to be dropped after an early frame start count as dropped.
+Once frame F' has ended, an output row of it that can no longer be sent counts as dropped: one whose source rows r − 2 to r + 2 (within 0 to 511) are not all complete in the ring.
+Those are the rows past the last row of a cut frame, and the rows that need a short or lost source row.
+While F' still arrives, every output row from o − 2 to o + 2 counts.
 A lost row is not written at all, its slot keeps its old tag and ``LOST_ROWS`` is incremented.
 The decision is taken up to 2 cycles away from this boundary: it reads the slot and whether its row is complete 1 cycle after it, and the rows in flight, the rows read and the sequencer's position 2 cycles after it.
 This is safe, because a row counts as read only after its last bank read, and a new row's first bank write happens at least 10 cycles after its first beat is at the port register.
@@ -280,9 +282,10 @@ For example, when a frame is cut after its row 300, output rows 0 to 298 are com
 The sequencer drops a row in 2 cycles, and the remaining rows of a cut frame in one step.
 
 Frames carry a 4-bit tag, and the slot and flight comparisons are modulo 16.
-At a frame start, the previous enabled frame keeps its tag if the sequencer has reached it, or if it holds a complete source row that one of its output rows needs, which is every complete row of a frame of 3 rows or more.
-Otherwise none of its output rows can be sent, so it is dropped whole at once, its 512 output rows are counted in ``DROPPED_ROWS``, and the new frame takes over its tag.
-Each live frame between the sequencer's frame and the sensor's frame then holds a slot of its own until the sequencer reaches it, so at most ten frames are live, and the tags stay correct for any number of frame starts and any stall length.
+At a frame start, the previous enabled frame keeps its tag if the sequencer has reached it, or if one of its output rows can still be sent, that is, if for some output row r its source rows r − 2 to r + 2 (within 0 to 511) are all complete in the ring.
+Otherwise it is dropped whole at once, its 512 output rows are counted in ``DROPPED_ROWS``, its slots are free, and the new frame takes over its tag.
+A frame whose rows are all short, a frame of fewer than 3 rows, and a cut frame whose every output row needs a short row are dropped in this way.
+Each live frame between the sequencer's frame and the sensor's frame then holds slots of its own until the sequencer reaches it, so at most ten frames are live, and the tags stay correct for any number of frame starts and any stall length.
 
 Flow control
 ============
@@ -348,7 +351,8 @@ Each of the three signals passes a 2-flop synchronizer.
 The ``pclk`` side keeps ``apb_pready`` low until it sees ack, then drops req and starts no new request until it sees busy low.
 After its own reset it trusts busy only once the synchronizer has been clocked twice, because the synchronizer comes out of reset showing idle.
 The ``clk`` side serves a request only after it has seen req low since its own reset.
-The ``pclk`` side also synchronizes ``rst_n`` itself.
+The ``pclk`` side also synchronizes the ``clk`` domain's reset, which falls with ``rst_n`` and rises two ``clk`` edges after it.
+It sees that reset surely when ``rst_n`` is held low for at least two ``pclk`` cycles.
 While that shows the ``clk`` domain in reset, every access ends with ``apb_pslverr`` after one wait state and no request is raised.
 Once it shows the reset released, an access waits for busy low.
 
@@ -381,6 +385,7 @@ In ``shift`` the inputs ``test_mode`` and ``scan_en`` are held at 1 by case anal
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
 Both are active low, asserted asynchronously and released through two-stage synchronizers (``lfsu_rst_sync``).
+``rst_n`` is held low for at least three ``clk`` cycles and two ``pclk`` cycles; the APB responses to it that the interface states rest on the second limit.
 The top and each partition have their own synchronizer on ``rst_n``, so a partition may leave reset one cycle apart from the top.
 No traffic can meet that cycle, because the engine stays disabled until software has written ``CTRL``.
 ``test_mode`` bypasses every reset synchronizer.
@@ -843,3 +848,5 @@ Changes after the freeze
   Reason: the ring slack was 452 cycles, not the 494 estimated before, and one source row was lost within the stall allowance of 450 + 3N at its limit (run ``allowance``).
 * The register file's read data and error take no reset.
   Reason: when ``rst_n`` fell just after the ``clk`` side raised ack, its synchronous reset cleared the response while the ``pclk`` side took it, so a read ended OKAY with data 0, and an unmapped read ended OKAY (run ``rstread``).
+* A frame start drops the previous frame whole when none of its output rows can be sent, and the lost-row test counts only those output rows of an ended frame that can be sent (Lost and dropped rows, Line and frame errors).
+  Reason: a frame that held complete rows and 3 rows or more kept its slots although every output row of it needed a short row, so the next frame's rows 1 and 2 were lost into them and its output rows 3 and 4 were dropped, within the stall allowance (run ``cut_void``) and after a longer stall (run ``cut_void_stall``).
