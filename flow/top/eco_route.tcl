@@ -8,6 +8,7 @@ set file [open $::eco_edits]
 set lines [split [string trim [read $file]] "\n"]
 close $file
 
+set lines [lsearch -all -inline -not -regexp $lines {^\s*#}]
 if {[string trim [join $lines ""]] eq ""} {
   puts "eco: no edits, the routed database is kept as it is"
   orfs_write_db $::eco_results/5_route.odb
@@ -23,25 +24,41 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set changed {}
 foreach line $lines {
-  if {$line eq ""} {
+  if {$line eq "" || [string index [string trim $line] 0] eq "#"} {
     continue
   }
-  if {[llength $line] != 3 || [lindex $line 0] ni {resize hold}} {
+  if {[llength $line] != 3 || [lindex $line 0] ni {resize hold drive}} {
     error "eco: edit not understood: $line"
   }
   lassign $line verb name master_name
-  if {$verb eq "hold"} {
+  # hold: a delay cell ahead of a load pin, at the load; drive: a buffer behind a driver's output
+  # pin, at the driver, that takes over every load of its net
+  if {$verb in {hold drive}} {
     set pin [get_pins $name]
     if {[llength $pin] != 1} {
       error "eco: edit names a pin that the design does not hold: $line"
     }
-    set load [sta::sta_to_db_inst [$pin instance]]
-    lassign [$load getLocation] x y
     set count [dict size $changed]
-    set buffer eco_hold_$count
-    insert_buffer -buffer_cell [lindex [get_lib_cells */$master_name] 0] -load_pins $pin \
+    if {$verb eq "hold"} {
+      set loads $pin
+      set buffer eco_hold_$count
+      set buffer_net eco_hold_net_$count
+    } else {
+      if {[get_property $pin direction] ne "output"} {
+        error "eco: a drive edit names a pin that is no output: $line"
+      }
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      if {![llength $loads]} {
+        error "eco: the net of $name has no loads: $line"
+      }
+      set buffer eco_drive_$count
+      set buffer_net eco_drive_net_$count
+    }
+    set at [sta::sta_to_db_inst [$pin instance]]
+    lassign [$at getLocation] x y
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$master_name] 0] -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name $buffer -net_name eco_hold_net_$count
+      -buffer_name $buffer -net_name $buffer_net
     # insert_buffer may append a number to the names given, so the new cell is found by
     # comparison with the cells before
     set added {}

@@ -18,7 +18,7 @@ top_place_inputs = flow/top/config.mk flow/top/keepout.tcl flow/top/stitch.tcl f
 top_cts_inputs = flow/top/config.mk flow/top/top.mk flow/top/release_guides.tcl flow/top/clock_regions.tcl flow/top/clock_gates.tcl flow/top/clock_balance.tcl flow/top/hold_mend.tcl flow/top/cts.tcl flow/top/constraints/flow.sdc flow/top/constraints/func.sdc
 top_grt_inputs = flow/top/config.mk flow/top/top.mk flow/top/antennas.tcl flow/top/fastroute.tcl flow/top/global_route.tcl
 top_route_inputs = flow/top/config.mk
-top_eco_inputs = flow/top/config.mk flow/top/top.mk flow/top/eco_common.tcl flow/top/eco_repair.tcl flow/top/eco_route.tcl flow/top/eco_check.tcl
+top_eco_inputs = flow/top/config.mk flow/top/top.mk flow/top/eco_common.tcl flow/top/eco_repair.tcl flow/top/eco_route.tcl flow/top/eco_check.tcl flow/top/eco_final_edits.txt
 top_gds_inputs = flow/top/config.mk $(TOP_PART_GDS)
 
 # The timing repair of the tree and global-route stages, and the ECO's repair and check sessions,
@@ -83,9 +83,12 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/stamps/r
 TOP_ECO_EDITS := $(TOP_RESULTS)/5_4_eco_edits.txt
 TOP_ECO_LOGS := $(TOP_WORK)/logs/ihp-sg13g2/lfsu_top/base
 # Where the first round's check reads setup under its floor (eco_common.tcl), a second round
-# repairs and routes again from the first round's result.
+# repairs and routes again from the first round's result. Last, the edits of TOP_ECO_FINAL, written
+# by hand for one build from the check's paths, are routed on the result (see that file).
+TOP_ECO_FINAL := flow/top/eco_final_edits.txt
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_WORK)/stamps/eco.sha256
-	rm -f $@ $(TOP_ECO_EDITS) $(TOP_RESULTS)/5_4_eco_round1.odb $(TOP_RESULTS)/5_4_eco_edits_round1.txt
+	rm -f $@ $(TOP_ECO_EDITS) $(TOP_RESULTS)/5_4_eco_round1.odb $(TOP_RESULTS)/5_4_eco_edits_round1.txt \
+	  $(TOP_RESULTS)/5_4_eco_rounds.odb $(TOP_RESULTS)/5_4_eco_edits_rounds.txt
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair $(TOP_KIT_ECO)
 	test -f $(TOP_ECO_EDITS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
@@ -101,6 +104,15 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_WORK)/stamps/e
 	  test -f $@ && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_round2 \
 	    TOP_ECO_ROUND=2 $(TOP_KIT_ECO) || { rm -f $@; exit 1; }; \
+	fi
+	if [ -s $(TOP_ECO_FINAL) ]; then \
+	  mv $@ $(TOP_RESULTS)/5_4_eco_rounds.odb && mv $(TOP_ECO_EDITS) $(TOP_RESULTS)/5_4_eco_edits_rounds.txt && \
+	  cp $(TOP_ECO_FINAL) $(TOP_ECO_EDITS) && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_final \
+	    TOP_ECO_ROUND=3 TOP_ECO_INPUT=5_4_eco_rounds.odb && \
+	  test -f $@ && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_final \
+	    TOP_ECO_ROUND=3 $(TOP_KIT_ECO) || { rm -f $@; exit 1; }; \
 	fi
 	$(TOP_ORFS) do-5_route.sdc
 
