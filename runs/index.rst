@@ -30,6 +30,11 @@ run                         stage reached      WNS (ns)    TNS (ns)  hold    ove
 `release_1_4`_ part         SIGNOFF PASS       +0.134      0         +0.045  0         0      cells 308,116
 `release_1_4`_ top          SIGNOFF PASS       +0.119      0         +0.073  0         0      cells 453,680
 `rtl_mends`_ top first      detailed place     n/r         n/r       n/r     n/r       n/r    stopped, DPL-0008
+`void_frames`_ run 1        global route       n/r         n/r       n/r     343       n/r    stopped, GRT-0116
+`void_frames`_ run 3 ECO    routed, GDS        +0.248      0         +0.068  0         0      die 9,243,590
+`void_frames`_ chain trial  routed, GDS        -0.290      n/r       +0.093  0         0      dropped
+`release_1_5`_ part         SIGNOFF PASS       +0.134      0         +0.045  0         0      cells 308,116
+`release_1_5`_ top          SIGNOFF PASS       +0.248      0         +0.068  0         0      cells 462,953
 ==========================  =================  ==========  ========  ======  ========  =====  ================
 
 Slack is at the slow corner with ideal clocks, 5% derates and 0.25 ns setup
@@ -50,6 +55,8 @@ the kit's later standard-cell Liberty (0.1.4) in place of the platform's.
 .. _release_1_3: release_1_3.rst
 .. _release_1_4: release_1_4.rst
 .. _rtl_mends: rtl_mends.rst
+.. _void_frames: void_frames.rst
+.. _release_1_5: release_1_5.rst
 .. _part_place_trial: part_place_trial.rst
 .. _part_route_first: part_route_first.rst
 .. _part_signoff: part_signoff.rst

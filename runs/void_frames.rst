@@ -101,6 +101,86 @@ survivors. 8 and 9 are the old ones argued in *Function, second pass*. Three wer
   F must find its slot released just as it comes. No such case was built, and whether one exists
   was not settled.
 
+Layout of the top
+-----------------
+
+All runs below are of the mended RTL (cdb9072) from the partition views of release 1.4, whose
+partition is unchanged, at 8 threads. Figures are the flow's own, its ECO's extraction with the
+technology LEF's cut resistances and sign-off's capacitance scale (``flow/top/eco_common.tcl``).
+
+*Row sequencer region.* At the common guide density of 0.35 the row sequencer's flops took a
+region of 1,155 by 75 um in the north strip on the build of d869368. It gets a density of its own,
+0.55 (``TOP_ROWSEQ_DENSITY``), and came to 735 by 75 um (``region rowseq: 915 cells in (520.3
+2627.1) (1255.2 2702.7)``). Only the flops carry the region; the logic cells of the flattened
+netlist are placed freely.
+
+*Run 1* stopped in global route::
+
+  Metal2          416500        120851           29.02%             0 /  1 / 343
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+All 343 overflows lay on one net, ``net7410``, in the channel between NW and NE, from
+``rebuffer7411`` (buf_16 at 1700, 37.8 um, south strip) to ``rebuffer7410`` (buf_16 at 1700,
+2547.7 um, north strip). Placement's repair had buffered the reset tree (``rst_sync_n``) along a
+Steiner tree that ignores the partitions and joined ``wire4546`` in the south strip to
+``fanout4542``, which feeds the reset pins of ``u_regs`` in the north strip (net ``net4545``);
+the tree stage's repair doubled that net with the two buf_16. The channels are closed to signals.
+``flow/top/crossings.tcl`` now moves such a sink to the net of the same buffer tree whose driver is
+nearest on its own side and removes what is left without loads, before placement's setup repair::
+
+  crossings: place: fanout4542/A moved from net4545 to net4519, 480 um from its driver
+  crossings: place: wire6297/A moved from net6297 to net6298, 147 um from its driver
+  crossings: place: wire6298 drives nothing and is removed
+  crossings: place: 2 sinks moved, 1 buffers removed, 0 nets across the cluster left:
+
+It removes every buffer without loads at that point; before the clock tree there are none but
+those it leaves. *Run 2* stopped at once with ``EST-0104 inconsistent parasitics state`` from the
+removed buffer; parasitics are now estimated after the mend.
+
+*Run 3* went to GDS: after the tree setup -0.025 ns at slow and hold +0.100 ns at fast (estimated), after global
+route setup +0.200 ns at slow and hold +0.086 ns at fast, overflow 0, detailed route 50 min with
+three antenna rounds. The ECO then read::
+
+  eco before: setup slow -0.395 ns, hold fast 0.008 ns, setup with the kit's Liberty -0.516 ns, hold at fast with it -0.035 ns
+
+The worst path with the kit's Liberty ran from ``u_sensor_in.event_row_index[0]`` in the west
+column through 34 ``rebuffer`` cells in a row (buf_1 and buf_2, about 4.1 ns) that the tree stage's
+setup repair had strung towards the row sequencer, and ended in a ``sg13g2_nand3_1`` driving
+0.098 pF (1.145 ns) into ``u_rowseq.check_present``. Its rounds::
+
+  eco repaired: 74 edits; setup slow 0.131 ns, hold fast 0.008 ns, setup with the kit's Liberty 0.022 ns, hold at fast with it -0.035 ns on the old wires
+  eco after: setup slow -0.201 ns, hold fast 0.067 ns, setup with the kit's Liberty -0.312 ns, hold at fast with it 0.043 ns
+  eco: another round, since setup reads -0.312 ns, under the floor of 0.030 ns
+  eco repaired: 37 edits; setup slow 0.214 ns, hold fast 0.067 ns, setup with the kit's Liberty 0.103 ns, hold at fast with it 0.043 ns on the old wires
+  eco after: setup slow 0.068 ns, hold fast 0.068 ns, setup with the kit's Liberty -0.039 ns, hold at fast with it 0.043 ns
+
+Each round read 0.3 to 0.4 ns better on the old wires than after its own routing; why was not
+examined (the nets on resized cells' pins may read without their extracted load until they are
+extracted again). With the kit's Liberty one endpoint failed, ``u_rowseq.check_present``, fed by
+``_18973_``, a ``sg13g2_nand3_1`` driving 0.104 pF in 1.180 ns; the next endpoint read +0.102 ns.
+The kit has no stronger nand3. ``flow/top/eco_final_edits.txt`` puts a buf_8 beside it that takes
+the long net (``drive _18973_/Y sg13g2_buf_8``), routed after the rounds as the stage's last
+step::
+
+  eco: eco_drive_08038 ahead of _18973_/Y
+  eco: cells new 1; 2 nets routed again
+  eco after: setup slow 0.248 ns, hold fast 0.068 ns, setup with the kit's Liberty 0.103 ns, hold at fast with it 0.043 ns
+
+The stage's rounds ran in ``make top-final``; the final edit was run by hand with the stage's own
+commands on that result, and the finish and GDS steps after it, since the stage would otherwise
+have repeated both rounds unchanged. A ``make top-final`` from an empty build runs all three.
+
+*Trial of the tree stage without rebuffer chains* (in a copy of run 3's placed database, beside
+its detailed routing; ``runs/void_frames_chain_trial.patch``): after the tree's setup repair, 57
+``rebuffer`` cells in chains of four or more (one of 34) were removed, the nets buffered by
+``repair_design`` and setup repaired without new buffers. After the tree setup read +0.394 ns,
+after global route +0.579 ns, but the ECO read -0.550 ns at slow and -0.724 ns with the kit's
+Liberty, on paths from the slot table (``u_rowseq.slot_row[4][0]`` driving 0.145 pF from a 1x
+flop) to ``u_rowseq.check_last``, and after two rounds -0.290 and -0.468 ns. The trial was
+dropped and run 3 taken. The patch also limits the crossing mend's removal to buffers that its own
+moves leave without loads, which the tree's dummy load cells (``clkload*``) need once the tree is
+built; the release's flow runs the mend before the tree only.
+
 Stall allowance at depths 8 to 12
 ---------------------------------
 
@@ -171,3 +251,17 @@ refuses it. Held low for two ``pclk`` cycles, the reset is sampled by at least o
 with a full period of setup. The integration notes, the interface and the specification now
 require ``rst_n`` low for at least 3 ``clk`` and 2 ``pclk`` cycles. This rests on that reasoning;
 the bench's ``pclk`` is 20 ns and no run at 50 or 100 ns was made.
+
+Result
+------
+
+The release record *Release 1.5* gives every sign-off and own check of the build. The two figures
+of release 1.4 that this layout had to meet again:
+
+* Flat setup at slow with the kit's Liberty 0.1.4 (``make flat-timing-kit``): +0.103 ns (release
+  1.4: -0.065 ns; release 1.3: +0.140 ns). Hold at fast with that Liberty: +0.028 ns.
+* The top's SDC views against sign-off (``make check-views-sdc``): every figure of both levels and
+  modes within 1.4 ps, the shift mode at slow 1.1 ps (release 1.4: 6.1 ps; limit 5 ps).
+
+Sign-off of the top: SIGNOFF PASS, 30 checks with ``--record``, and 31 in the release run; setup
++0.248 ns at slow, hold +0.068 ns at fast.

@@ -11,84 +11,85 @@ broadcast stations, row sequencer, lane aligner, APB3 port on its own clock).
 
 ![assembled engine](doc/images/lfsu_engine.png)
 
-The picture is the engine's GDS from the build of release 1.4 (`d869368`), with the four
+The picture is the engine's GDS from the build of release 1.5 (`35b89e3`), with the four
 partitions' SRAMs (yellow) and wiring, and the two top supply layers hidden.
 
 ## Status
 
-Release 1.4 is the build of commit `d869368`, which mends five faults of the
-row sequencer, the aligner and the register file (run record
-`runs/rtl_mends.rst`). Its build folder started empty and was built by make in
-stages at a fixed thread count (8 for the top's flow, 4 for the partition's),
-not by one `make signoff` from a clean checkout. The partition gives **SIGNOFF
-PASS** in `signoff`, the project's sign-off tool, with 30 checks and the
-specification's limits compared (the `lock` check), and the kit's extra DRC
-rules pass on its GDS. The top failed only `record` in `make signoff-top`,
-since the mended row sequencer adds cells, endpoints and wire; after `signoff
-run --record` on the same build, its release run gives **SIGNOFF PASS** with 31 checks, the record and the lock
-compared.
-Two own checks miss and stand in `signoff/pending`: flat setup with the kit's
-later standard-cell Liberty (0.1.4) reads -0.065 ns on the row sequencer's
-lost-row test (+0.119 ns with the platform's Liberty that the flow and
-sign-off read), and the top's shift-mode SDC view reads 6.1 ps from sign-off,
-against 5 ps. The design is therefore not signed off in full. Every other own
-check passes. The release record `runs/release_1_4.rst` gives the runs and
-every verdict.
+Release 1.5 is the build of commit `35b89e3`, which mends the row sequencer for
+frames that can send no output row (run record `runs/void_frames.rst`) and lays
+out the top again. The partition's RTL and layout are those of release 1.4. The
+top was built by make in stages at a fixed thread count (8 for its flow), with
+the ECO's last edit run by hand with the stage's own commands, not by one `make
+signoff` from a clean checkout. The partition gives **SIGNOFF PASS** in
+`signoff`, the project's sign-off tool, with 30 checks and the specification's
+limits compared (the `lock` check). The top gives **SIGNOFF PASS** with 30
+checks in its `--record` run and with 31 in its release run, the record and the
+lock compared. Every own check passes, and `signoff/pending` is empty. The
+release record `runs/release_1_5.rst` gives the runs and every verdict.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | **PASS**, 30 checks; release run PASS, 30 checks | `runs/release_1_4.rst` |
-| Top sign-off | SIGNOFF PASS | **PASS**, 31 checks, record compared, in the release run after `--record` (`make signoff-top` failed `record` alone on the larger row sequencer's cells, endpoints and wire) | `runs/release_1_4.rst` |
-| Main clock, setup, slow corner | 8.5 ns, 0.25 ns uncertainty, 5% derates | partition +0.134 ns, top +0.119 ns | `runs/release_1_4.rst` |
-| Hold, fast corner | 0.05 ns uncertainty | partition +0.045 ns, top +0.073 ns | `runs/release_1_4.rst` |
-| Port clock skew at the top | 0.5 ns (3% with macros) | 0.327 ns | `runs/release_1_4.rst` |
-| Flat timing across the levels | met at slow and fast | `func`: setup +0.119 ns and hold +0.119 ns at slow, setup +2.514 ns and hold +0.045 ns at fast; `shift`: hold +0.119 ns at slow and +0.045 ns at fast | `make flat-timing`, `make flat-timing-shift` |
-| Flat timing with the kit's Liberty 0.1.4 | met at slow and fast | **missed**: setup -0.065 ns (9 endpoints in `u_rowseq`) and hold +0.086 ns at slow, setup +2.452 ns and hold +0.028 ns at fast; pending | `make flat-timing-kit` |
-| Port clock skew across the levels | within the hold budget at the partition ports | met at both corners, worst hold skew at fast 0.156 ns against 0.247 ns allowed | `make check-clock-skew` |
-| Port budgets | each side within its budget, flat slack positive | 23 rows met, 0 missed, 3 untimed; no negative flat slack | `make budget-report`, `doc/budgets.rst` |
-| Static IR drop | at most 3% a rail, flat | VDD 1.449%, VSS 1.054% (each level's drop summed, top fed at its outline) | `make flat-ir` |
-| Antennas, stricter deck | ratio at most 220 | no gate over 200 in the top's GDS, which holds the partitions' | `make antenna-strict` |
-| APB clock | 20 ns, asynchronous | crossings bounded and listed; sign-off `crossings` passes at both levels | `runs/release_1_4.rst` |
-| Scan shift | 40 ns, chains of at most 1,000 flops | partition chains of 494 to 495 flops, top chains of 604 to 610 with retiming flops and one `pclk` chain of 94; own shift simulation through all 24 chains passes | `make check-scan` |
+| Partition sign-off | SIGNOFF PASS | **PASS**, 30 checks | `runs/release_1_5.rst` |
+| Top sign-off | SIGNOFF PASS | **PASS**, 30 checks with `--record`; release run PASS, 31 checks | `runs/release_1_5.rst` |
+| Main clock, setup, slow corner | 8.5 ns, 0.25 ns uncertainty, 5% derates | partition +0.134 ns, top +0.248 ns | `runs/release_1_5.rst` |
+| Hold, fast corner | 0.05 ns uncertainty | partition +0.045 ns, top +0.068 ns | `runs/release_1_5.rst` |
+| Port clock skew at the top | 0.5 ns (3% with macros) | 0.318 ns | `runs/release_1_5.rst` |
+| Flat timing across the levels | met at slow and fast | `func`: setup +0.248 ns and hold +0.119 ns at slow, setup +2.448 ns and hold +0.045 ns at fast; `shift`: hold +0.119 ns at slow and +0.045 ns at fast | `make flat-timing`, `make flat-timing-shift` |
+| Flat timing with the kit's Liberty 0.1.4 | met at slow and fast | setup +0.103 ns and hold +0.086 ns at slow, setup +2.390 ns and hold +0.028 ns at fast | `make flat-timing-kit` |
+| Port clock skew across the levels | within the hold budget at the partition ports | met at both corners, worst hold skew at fast 0.175 ns against 0.247 ns allowed | `make check-clock-skew` |
+| Port budgets | each side within its budget, flat slack positive | 23 rows met, 0 missed; no negative flat slack | `make budget-report`, `doc/budgets.rst` |
+| Static IR drop | at most 3% a rail, flat | VDD 0.988%, VSS 1.171% (each level's drop summed, top fed at its outline) | `make flat-ir` |
+| Antennas, stricter deck | ratio at most 220 | no gate over 220 in the top's GDS, which holds the partitions'; 2 at 200.7 | `make antenna-strict` |
+| APB clock | 20 ns, asynchronous | crossings bounded and listed; sign-off `crossings` passes at both levels | `runs/release_1_5.rst` |
+| Scan shift | 40 ns, chains of at most 1,000 flops | partition chains of 494 to 495 flops, top chains of up to 610 with retiming flops and one `pclk` chain of 94; own shift simulation through all 24 chains passes | `make check-scan` |
 | Throughput | at most 260 cycles a spectrum | 260 | bench `test=workload` |
 | Write latency, sensor port to the farthest bank write | at most 6 cycles | 6 in every partition | `make check-latency` |
 | Partition outline | 1,780,000 um² at most, aspect at most 2:1, 56% utilization | 1,778,665 um² (1,456.80 x 1,220.94 um), 1.19, 56.2% placed | `make check-floorplan` |
 | Top aspect ratio, channels | at most 1.5:1, at most 30 um | 1.239, channels 30.00 and 29.82 um | `make check-top-floorplan` |
-| Engine size | about 75,000 placed cells | 95,165 (4 x 18,592 + 20,797), of which 15,772 tie cells; 26% over the estimate, and over the specification's corrected figure of about 93,000 since the row sequencer's mends | `make cell-count` |
-| Function | bench, coverage 90%, mutants 85% and 70% | 16 runs pass at lane FIFO depth 24 and at 8; sign-off's 12 runs, coverage and mutants pass at both levels (top survivors 8 and 9, argued in `runs/function_second.rst`) | `runs/rtl_mends.rst` |
-| Hand-off SDC | reads without the sign-off tool, within 5 ps of sign-off | **missed** by the top's shift mode at slow (6.1 ps); the other 15 figures within 4.6 ps; pending | `make check-views-sdc` |
+| Engine size | about 75,000 placed cells | 95,934 (4 x 18,592 + 21,566), of which 15,772 tie cells; 27% over the estimate, and over the specification's corrected figure of about 93,000 since the row sequencer's mends | `make cell-count` |
+| Function | bench, coverage 90%, mutants 85% and 70% | 16 runs pass at lane FIFO depth 24 and at 8; sign-off's 12 runs, coverage and mutants pass at both levels (top survivors 1, 8, 9 and 96, see Known weaknesses) | `runs/void_frames.rst` |
+| Hand-off SDC | reads without the sign-off tool, within 5 ps of sign-off | all 16 figures within 1.4 ps | `make check-views-sdc` |
 | Hand-off Liberty | no compared arc optimistic against flat timing | no compared arc optimistic at any corner | `make views-compare` |
 
-Known weaknesses: two mutants of the top survive that change no output of
-the top (argued in `runs/function_second.rst`). The partition's paths are
-repaired against the platform's standard-cell Liberty (0.1.3) only, and the
-top's row sequencer misses flat setup with the kit's 0.1.4 by 0.065 ns. One of
-the engine's 127 inputs (`sensor_data[35]`) has its diode joined only above
-the pin's layer behind a gate and states an effective gate area. The stall allowance at every lane FIFO depth
-rests on the bench's greedy stall pattern, and at depths 8 to 10 that pattern
-meets it with no cycle to spare. The kit's density rules were not run, and
-its extra DRC rules were run on this build's partition GDS only
-(`runs/release_1_4.rst`, section Not checked).
+Known weaknesses: four mutants of the top survive. Three change no output of
+the top (1, 8 and 9, argued in `runs/function_second.rst`); for mutant 96 of
+the row sequencer no test was built and whether one exists was not settled
+(`runs/void_frames.rst`). The partition's paths are repaired against the
+platform's standard-cell Liberty (0.1.3) only. The top's last ECO edit is
+written by hand for this build (`flow/top/eco_final_edits.txt`). The SDC
+view's `pclk` reference pin lies 24.1 ps before the mean arrival at slow and
+15.4 ps at fast, since no `pclk` register is nearer at both corners, so its
+APB port delays differ from sign-off's by that much. One of the engine's 127
+inputs (`sensor_data[35]`) has its diode joined only above the pin's layer
+behind a gate and states an effective gate area. The stall allowance rests on
+the bench's stall patterns, not on a proof; at lane FIFO depths 8 to 15 it is
+440 + kN, below the 450 that the default depth meets. `rst_n` must be held low
+for 2 `pclk` cycles as well, which was reasoned and not simulated. The kit's
+density rules were not run, and its extra DRC rules were not run on this
+build's top GDS (`runs/release_1_5.rst`, section Not checked).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is the build of commit `d869368`, built in stages from an empty
-build folder, with the hand-off views of that build written by `make views`.
-The release record `runs/release_1_4.rst` gives the commands, every verdict
-and what went unchecked; releases 1.3 (`8b8483d`), 1.2 (`7e75a43`), 1.1
-(`6b50890`) and 1.0 (`f7f70bf`) are in `runs/release_1_3.rst` to
-`runs/release_1_0.rst`. The hand-off views are in `build/views` (`make
-views`), and chip integration reads `doc/integration.rst`, `doc/budgets.rst`
-and the pin tables `doc/pins_lfsu_top.rst` and `doc/pins_lfsu_part.rst`.
+Release 1.5 is the build of commit `35b89e3`, with the hand-off views of that
+build written by `make views`. The release record `runs/release_1_5.rst` gives
+the commands, every verdict and what went unchecked; releases 1.4 (`d869368`),
+1.3 (`8b8483d`), 1.2 (`7e75a43`), 1.1 (`6b50890`) and 1.0 (`f7f70bf`) are in
+`runs/release_1_4.rst` to `runs/release_1_0.rst`. The hand-off views are in
+`build/views` (`make views`), and chip integration reads `doc/integration.rst`,
+`doc/budgets.rst` and the pin tables `doc/pins_lfsu_top.rst` and
+`doc/pins_lfsu_part.rst`. A trial flow change that was dropped is kept as
+`runs/void_frames_chain_trial.patch` (it applies to commit `e377155`), outside
+the build and CI.
 
 ## RTL freeze
 
 The RTL is frozen at commit `ebd4c56`. Since then an RTL change needs a reason
 from a report, a review or a failing test; the specification lists each change
-after the freeze with its reason (six so far: the assertions wait for their
-module's reset, one declaration moved ahead of its use, and the four mends of
+after the freeze with its reason (seven so far: the assertions wait for their
+module's reset, one declaration moved ahead of its use, the four mends of
 release 1.4 to frame tags, the lost-row test, the release of ring slots and the
-APB response).
+APB response, and release 1.5's mend for frames that can send no row).
 
 What is open is listed in `signoff/pending`, and the run records say what each
 run left unchecked.
