@@ -239,6 +239,8 @@ and keeps 450 + 3N at 16 to 24. The 65 patterns are those of the script with 16 
 the 64 at 450 had 40 random pairs and no late-beat family, and at 448 + N the random pairs of
 another draw. Depths 11, 13 to 15, 17 to 19 and 21 to 23 were not run, and no pattern set proves
 an allowance for every pattern within it.
+``make bench-depth8`` still runs the allowance run at 450 + N (any beat, and beat 128), two of the
+patterns that pass there; it was not changed to the stated 440 + N.
 
 ``rst_n`` and a slow ``pclk``
 -----------------------------
