@@ -107,7 +107,11 @@ registers; sign-off, one corner a session, takes a pin nearer the mean at each. 
 port delays are that much earlier than sign-off's. ``check-views-sdc`` compares the worst slack of
 each mode and corner, which no APB port path sets here, and passes.
 
-CI (``.ci/run``) on a clean clone with an empty HOME is given in the README.
+The kit's extra DRC rules on the top's GDS (``signoff run signoff/lfsu_top.toml --only drc -D
+decks=extra``, own output folder, after the release run): PASS, 3 of 3 items, 940 s, with the
+partitions as black boxes; density was not checked.
+
+CI (``.ci/run``) on a clean clone of ``3d517fb`` with an empty HOME passed 12 of 12 steps.
 
 Cell count
 ----------
@@ -120,8 +124,8 @@ Not checked
 -----------
 
 * Density rules (no metal fill).
-* The kit's extra DRC rules were not run on this build's top GDS; they passed on release 1.3's top
-  and on the partition's GDS, which is unchanged.
+* The kit's extra DRC rules on the partitions' insides: the top's run below takes the partitions
+  as black boxes; they passed on the partition's GDS, which is unchanged since release 1.4.
 * The views were read only in OpenSTA.
 * The stall allowance rests on 65 to 89 stall patterns at depths 8, 9, 10, 12, 16, 20 and 24, not on
   a proof for every pattern.

@@ -66,8 +66,9 @@ behind a gate and states an effective gate area. The stall allowance rests on
 the bench's stall patterns, not on a proof; at lane FIFO depths 8 to 15 it is
 440 + kN, below the 450 that the default depth meets. `rst_n` must be held low
 for 2 `pclk` cycles as well, which was reasoned and not simulated. The kit's
-density rules were not run, and its extra DRC rules were not run on this
-build's top GDS (`runs/release_1_5.rst`, section Not checked).
+density rules were not run; its extra DRC rules pass on this build's top GDS,
+with the partitions as black boxes, and on the partition's GDS
+(`runs/release_1_5.rst`, section Not checked).
 
 ## Release 1.5
 
