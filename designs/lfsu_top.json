@@ -79,7 +79,7 @@
       "+test=errors",
       "+test=burst",
       "+test=sof_many",
-      "+test=cut_overwrite:cut_next:cut_lost:cut_void:cut_void_stall:cut_window",
+      "+test=cut_overwrite:cut_next:cut_lost:cut_void:cut_void_stall:cut_window:cut_disabled",
       "+test=allowance:rstread +stall_frames=1 +rstread_phases=5"
     ]
   },

@@ -228,6 +228,11 @@ Bench runs are runs of the ``lfsu_top`` testbench, named by their ``test`` argum
      - low
      - The integration notes, interface and specification require ``rst_n`` low for at least 2 ``pclk`` cycles as well as 3 ``clk`` cycles, under which the stated responses hold.
      - Reasoning on the synchronizer; not run in the bench (its ``pclk`` is 20 ns); ``runs/void_frames.rst``
+   * - 43
+     - A frame with a one-beat row 0, whole rows 1 to 6, a short row 7 and a whole row 8, ended by a frame start while ``CTRL.ENABLE`` is 0, and an enabled frame start 5 cycles later: the cut frame was still taken as arriving, so the new frame's row 0 was lost into slot 0, whose row 8 only output rows that could never be sent needed, and its output rows 0 to 2 were dropped.
+     - medium
+     - The lost-row test takes the sensor's last frame as ended from a frame start while ``ENABLE`` is 0 until the next frame start.
+     - Bench run ``cut_disabled``; ``runs/disabled_start.rst``
 
 SRAM figures were also corrected in the review.
 The clock to output is about 6.6 ns for the banks and 6.4 ns for the map SRAM at the slow corner, and the SRAM inputs need up to about 1.07 ns of hold there.

@@ -850,3 +850,5 @@ Changes after the freeze
   Reason: when ``rst_n`` fell just after the ``clk`` side raised ack, its synchronous reset cleared the response while the ``pclk`` side took it, so a read ended OKAY with data 0, and an unmapped read ended OKAY (run ``rstread``).
 * A frame start drops the previous frame whole when none of its output rows can be sent, and the lost-row test counts only those output rows of an ended frame that can be sent (Lost and dropped rows, Line and frame errors).
   Reason: a frame that held complete rows and 3 rows or more kept its slots although every output row of it needed a short row, so the next frame's rows 1 and 2 were lost into them and its output rows 3 and 4 were dropped, within the stall allowance (run ``cut_void``) and after a longer stall (run ``cut_void_stall``).
+* The lost-row test takes the sensor's last frame as ended from a frame start while ``CTRL.ENABLE`` is 0 until the next frame start, and no longer only in the cycle of that frame start (Frames, Lost and dropped rows).
+  Reason: when an enabled frame start followed such a frame start within a few cycles, the frame that the first one had cut was still taken as arriving, so the new frame's row 0 was lost into a slot that only output rows that could never be sent needed, and its output rows 0 to 2 were dropped (run ``cut_disabled``).

@@ -137,10 +137,12 @@ module lfsu_rowseq (
   wire [3:0] held_frame = slot_frame[begin_slot];
   wire [8:0] held_row = {slot_row[begin_slot], begin_slot};
   wire       held_stale = event_frame_begin & (held_frame == begin_frame);
-  // A frame that ends in this cycle has all its rows already. A frame still
-  // under way may get the rest of the window, so each output row from
+  // A frame that ends in this cycle, or that a frame start while ENABLE was 0
+  // has ended (write_ended), has all its rows already. A frame still under
+  // way may get the rest of the window, so each output row from
   // held_row - 2 to held_row + 2 counts as needing the held row.
-  wire       held_ended = (held_frame != write_frame) | event_frame_end;
+  reg        write_ended;
+  wire       held_ended = (held_frame != write_frame) | event_frame_end | write_ended;
   wire [9:0] held_near = {1'b0, held_row} + 10'd1;
   wire [9:0] held_reach = {1'b0, held_row} + 10'd5;
   wire [9:0] open_low = (held_row < 9'd2) ? 10'd3 : held_near;
@@ -418,6 +420,7 @@ module lfsu_rowseq (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_frame <= 4'd15;
+      write_ended <= 1'b1;
       frame_cut <= 16'd0;
       slot_present <= 8'd0;
       row_write <= 1'b0;
@@ -429,6 +432,12 @@ module lfsu_rowseq (
         write_frame <= begin_frame;
         frame_cut[begin_frame] <= 1'b0;
       end
+
+      // the sensor's last frame has ended and no frame has begun since
+      if (event_frame_begin)
+        write_ended <= 1'b0;
+      else if (event_frame_end)
+        write_ended <= 1'b1;
 
       if (check_done & row_write)
         slot_present[written_slot] <= 1'b1;

@@ -7,7 +7,7 @@ BENCH_PERIOD_NS := 8.5
 # commas stand for spaces inside one run
 BENCH_RUNS := +test=workload +test=maps,+seed=1 +test=stalls,+seed=2 +test=longstall +test=page +test=preset \
               +test=rst +test=errors +test=burst +test=sof_burst +test=sof_backlog +test=sof_many \
-              +test=cut_overwrite:cut_next:cut_lost:cut_void:cut_void_stall:cut_window +test=allowance +test=allowance,+stall_at=128 +test=rstread
+              +test=cut_overwrite:cut_next:cut_lost:cut_void:cut_void_stall:cut_window:cut_disabled +test=allowance +test=allowance,+stall_at=128 +test=rstread
 
 BENCH_MODELS := $(BENCH_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                 $(BENCH_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \

@@ -228,6 +228,9 @@ module lfsu_tb;
   int window_pending[4] = '{0, 0, 0, 0};
   bit cfg_in_flight = 0;
   longint cfg_written_at = -1000;
+  // set by a test that times a CTRL write against frame starts and keeps ctrl_enable itself; FRAME_COUNT
+  // then shows whether the design took each frame start as the test did
+  bit cfg_timed = 0;
   bit [31:0] map_shadow[4][512];
   bit map_known[4][512];
   longint flag_at[4] = '{-1, -1, -1, -1};
@@ -414,7 +417,7 @@ module lfsu_tb;
         receiving.ended = 1;
         receiving.ended_at = at;
       end
-      if (cfg_in_flight || at - cfg_written_at < 40)
+      if (!cfg_timed && (cfg_in_flight || at - cfg_written_at < 40))
         fail("testbench timing: a configuration write ended too close to sensor_sof");
       if (ctrl_enable) begin
         start_frame(at);
@@ -1888,6 +1891,74 @@ module lfsu_tb;
     expect_lost(0, 0, RULE_SENDABLE);
   endtask
 
+  // A frame start while ENABLE is 0 ends frame A, whose row 8 in slot 0 is needed by no output row that can
+  // be sent: row 7 is short, and rows 9 and 10 never come. ENABLE = 1 takes effect within the next cycles,
+  // and a frame start 5 cycles after the first begins frame E before the sequencer has dropped the rest of
+  // A. E's row 0 takes slot 0 and must be written, so E sends rows 0 to 7.
+  localparam int CUT_DISABLED_LEAD = 7;
+  realtime clk_rise_at = 0;
+  always @(posedge clk)
+    clk_rise_at = $realtime;
+
+  task automatic run_cut_disabled();
+    int base = frames.size();
+    bit [31:0] data;
+    int edges = 0;
+    lossless = 0;
+    load_page(0, MAP_SMOOTH);
+    load_tilted_grid(0);
+    set_windows(0, 40, 88, 128);
+    enable_engine();
+    sensor_idle(50);
+    fork
+      begin
+        send_row(1, 1);
+        for (int row = 1; row < 7; row++)
+          send_row(0);
+        send_row(0, 100);
+        send_row(0);
+        sensor_idle(1);
+      end
+      begin
+        wait_row(base, 1);
+        reg_write(CTRL, 0);
+      end
+    join
+
+    // The clocks' phases repeat every 17 pclk cycles. From the pclk edge that follows a clk edge by under
+    // 0.5 ns, the write of CTRL reaches the clk domain a fixed number of cycles later: frame start D comes
+    // CUT_DISABLED_LEAD cycles after that edge, just before it, and E 5 cycles after D.
+    do begin
+      @(posedge pclk);
+      edges++;
+    end while ($realtime - clk_rise_at >= 0.5 && edges < 100);
+    if (edges >= 100)
+      fail("testbench: no pclk edge within 0.5 ns after a clk edge");
+    cfg_timed = 1;
+    fork
+      reg_write(CTRL, 1);
+      begin
+        repeat (CUT_DISABLED_LEAD - 1)
+          @(negedge clk);
+        sensor_beat(1, 0, pixel_beat(0, 100));
+        ctrl_enable = 1;
+        sensor_idle(4);
+        send_frame(10);
+        cfg_timed = 0;
+        sensor_idle(10);
+      end
+    join
+    drain();
+    reg_read(FRAME_COUNT, data);
+    if (data != frames.size() - epoch_first - frames_base)
+      fail($sformatf("testbench timing: FRAME_COUNT is %0d, %0d expected with the first frame start disabled %s",
+                     data, frames.size() - epoch_first - frames_base, "and the second enabled"));
+    check_counters();
+    expect_sent(base, 3, 4, RULE_CUT_SENT);
+    expect_sent(base + 1, 0, 7, RULE_SENDABLE);
+    expect_lost(0, 0, RULE_SENDABLE);
+  endtask
+
   task automatic run_errors();
     bit [31:0] data;
     bit error;
@@ -2221,6 +2292,7 @@ module lfsu_tb;
       "cut_void": run_cut_void();
       "cut_void_stall": run_cut_void_stall();
       "cut_window": run_cut_window();
+      "cut_disabled": run_cut_disabled();
       "allowance": run_allowance();
       "rstread": run_rstread();
       default: fail($sformatf("unknown test %s", name));

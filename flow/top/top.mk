@@ -105,7 +105,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_WORK)/stamps/e
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_round2 \
 	    TOP_ECO_ROUND=2 $(TOP_KIT_ECO) || { rm -f $@; exit 1; }; \
 	fi
-	if [ -s $(TOP_ECO_FINAL) ]; then \
+	if grep -q '^[^#]' $(TOP_ECO_FINAL); then \
 	  mv $@ $(TOP_RESULTS)/5_4_eco_rounds.odb && mv $(TOP_ECO_EDITS) $(TOP_RESULTS)/5_4_eco_edits_rounds.txt && \
 	  cp $(TOP_ECO_FINAL) $(TOP_ECO_EDITS) && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_final \
