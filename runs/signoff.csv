@@ -14,16 +14,16 @@ lfsu_part,synth_cells,13063
 lfsu_part,timed_endpoints,8670
 lfsu_part,wire_length_um,838011
 lfsu_top,bench_cycles_per_spectrum,260
-lfsu_top,cell_area_um2,462953
+lfsu_top,cell_area_um2,460526
 lfsu_top,core_area_um2,9.10287e+06
 lfsu_top,die_area_um2,9.24359e+06
-lfsu_top,excepted_endpoints,364
+lfsu_top,excepted_endpoints,360
 lfsu_top,exceptions,14
-lfsu_top,hold_slack_ns,0.067704
+lfsu_top,hold_slack_ns,0.059427
 lfsu_top,max_delays_ns,48.5
 lfsu_top,period_ns,8.5
-lfsu_top,power_mw,158.076
-lfsu_top,setup_slack_ns,0.248184
-lfsu_top,synth_cells,13446
-lfsu_top,timed_endpoints,16866
-lfsu_top,wire_length_um,3.3052e+06
+lfsu_top,power_mw,157.994
+lfsu_top,setup_slack_ns,0.143153
+lfsu_top,synth_cells,13346
+lfsu_top,timed_endpoints,16870
+lfsu_top,wire_length_um,3.29516e+06
