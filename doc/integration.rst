@@ -612,8 +612,8 @@ It takes the netlist and parasitics only from a sign-off run that ended without 
      - ``lfsu_top_slow.spef``, ``lfsu_top_typ.spef``, ``lfsu_top_fast.spef``
      - Sign-off's extraction of the top, without the inside of the partitions
    * - Constraints
-     - ``lfsu_top_func.sdc``, ``lfsu_top_shift.sdc``
-     - The constraints of each mode, as plain SDC
+     - ``lfsu_top_func_slow.sdc``, ``lfsu_top_func_typ.sdc``, ``lfsu_top_func_fast.sdc``, and the same three of ``shift``
+     - The constraints of each mode for each corner, as plain SDC
    * - Antenna table
      - ``lfsu_top_antenna.txt``
      - Gate and diffusion area of every signal pin, which the abstract states
@@ -655,12 +655,14 @@ A setup check at fast, or a hold check at slow or typical, through a model can t
 The typical models are meant for power, IR and estimates at nominal conditions.
 Every constraint and delay also carries a guard band of 0.015 ns toward pessimism.
 On the build of release 1.3 no compared arc of either level is optimistic against flat timing of both levels with the derates, at any corner, and the models are 0.007 to 0.059 ns pessimistic on the arcs that they bound (run record *Hand-off Liberty views against flat timing*).
-Shift is not modelled in Liberty and must be timed flat with ``lfsu_top_shift.sdc``.
+Shift is not modelled in Liberty and must be timed flat with the ``shift`` constraints.
 
-Each mode's constraints (``lfsu_top_func.sdc``, ``lfsu_top_shift.sdc``) are plain SDC written from the final layout, with no ``source`` and no path of the project or a tool.
-Every port delay counts from the clock pin of one named register (``-reference_pin``), the one nearest the mean clock arrival at all three corners.
+Each mode's constraints for each corner (``lfsu_top_MODE_CORNER.sdc``) are plain SDC written from the final layout, with no ``source`` and no path of the project or a tool.
+Every port delay counts from the clock pin of one named register (``-reference_pin``), the one nearest the mean clock arrival at that corner.
+The mean moves between corners by more than one register follows, so each corner has a file of its own: the three files of a mode differ only in their reference pins, and a chip's timing reads at each corner the file of that corner.
+The ``pclk`` register nearest the mean lies 18.4 ps before it at slow, 16.5 ps at typical and 4.9 ps at fast, since the top has only 94 ``pclk`` registers; sign-off takes the same register.
 The files state their units (ns, pF), on-chip variation, the 5% derates, case analysis, and the port drivers and loads, which the chip replaces.
-Read in OpenSTA with the view's netlist, extraction and Liberty, and neither the sign-off tool nor the project, they give sign-off's worst setup and hold of each mode at slow and fast within 5 ps (run record *Plain SDC views*).
+Read in OpenSTA with the view's netlist, extraction and Liberty, and neither the sign-off tool nor the project, the slow and fast files give sign-off's worst setup and hold of each mode within 5 ps; on the build of release 1.6 they give them within 0.1 ps (run record *Release 1.6*). The typical files are not compared, since sign-off reports no slack at that corner.
 At the top this holds with the partition's Liberty that sign-off reads; with the partition's hand-off models the top's paths through partition ports read slightly worse, by design.
 
 The abstract states ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on the layer of every signal pin, from ``lfsu_top_antenna.txt``.
@@ -687,19 +689,19 @@ With it, paths at the top read about 0.2 ns slower at the slow corner.
      - 0.1.3
      - 0.1.4
    * - Setup, slow
-     - +0.273 ns
-     - +0.140 ns
+     - +0.143 ns
+     - +0.035 ns
    * - Hold, slow
      - +0.119 ns
      - +0.086 ns
    * - Setup, fast
-     - +2.444 ns
-     - +2.389 ns
+     - +2.497 ns
+     - +2.449 ns
    * - Hold, fast
      - +0.045 ns
      - +0.028 ns
 
-The figures are from ``make flat-timing`` and ``make flat-timing-kit`` in the release record *Release 1.3*.
+The figures are from ``make flat-timing`` and ``make flat-timing-kit`` in the release record *Release 1.6*.
 The top's repair stages keep setup non-negative with 0.1.4 at slow, and its ECO keeps hold at fast above 0.02 ns with 0.1.4 as well as with 0.1.3.
 The partition is repaired with 0.1.3 only, and with 0.1.4 its paths are now the worst ones: the thinnest margin of the engine is flat hold at fast on the bank write data inside every partition, +0.028 ns with 0.1.4 and +0.045 ns with 0.1.3.
 The engine should be timed in the chip with the revision that the chip uses.
@@ -708,10 +710,9 @@ With 0.1.4 this must be done flat, because the engine's Liberty models rest on 0
 Sign-off status
 ===============
 
-Both levels pass sign-off on the clean run of release 1.3 (commit ``8b8483d``), each with the specification's limits compared (sign-off's ``lock`` check). The partition passes in that run and in its release run. The top failed only ``record`` in that run, on two new excepted endpoints behind the ECO's delay cells, and passes its release run after the figures were recorded, with the record compared (run record *Release 1.3*).
-The kit's extra DRC rules pass on the top's GDS, with the partitions as black boxes, and had not finished on the partition's GDS when it was handed off.
-Flat timing across both levels is met at both corners, with setup +0.273 ns and hold +0.119 ns at slow, and setup +2.444 ns and hold +0.045 ns at fast, and in the shift mode (run record *Release 1.3*).
-The port budget report meets every timed row, and no gate of the engine's GDS reads an antenna ratio over 200 in the stricter antenna deck.
+One ``make signoff`` from a clean checkout of release 1.6 (commit ``a399836``) rebuilt both levels to GDS and gave SIGNOFF PASS at both levels, each with the specification's limits compared (sign-off's ``lock`` check), the top with its record and the partition's verdict compared as well, and every own check that it runs passed (run record *Release 1.6*).
+Flat timing across both levels is met at both corners, with setup +0.143 ns and hold +0.119 ns at slow, and setup +2.497 ns and hold +0.045 ns at fast, and in the shift mode.
+The port budget report meets every timed row, and no gate of the engine's GDS reads an antenna ratio over 220 in the stricter antenna deck.
 
 What was not checked
 ====================

@@ -40,7 +40,7 @@ def signoff_figures(report, level):
 def stage(views, level, mode, corner, edit, root, part_liberty=None):
     folder = Path(tempfile.mkdtemp(prefix=f"{level}_{mode}_{corner}_", dir=root))
     level_views = Path(views) / level
-    files = [f"{level}.v", f"{level}_{corner}.spef", f"{level}_{mode}.sdc"]
+    files = [f"{level}.v", f"{level}_{corner}.spef", f"{level}_{mode}_{corner}.sdc"]
     if level == "lfsu_top":
         files.append(f"lfsu_part_{corner}.lib")
     for name in files:

@@ -27,13 +27,14 @@ views_liberty = mkdir -p $(VIEWS_OUT)/logs && \
   || { tail -5 $(VIEWS_OUT)/logs/$(1)_$(2).log; echo "views: $(1) Liberty at $(2) failed"; exit 1; }
 
 # The SDC views are written as plain SDC, one openroad session a mode with the timing corners
-# slow and fast loaded, on sign-off's own layout and extraction: level, mode, database, sign-off
-# folder. The constraints ask sign-off's SDC procedures for the mean clock arrival, so those are
-# an input too. Each port delay names one register clock pin whose arrival stands for the mean,
-# and no pin of the top lay within 5 ps of the mean at slow, typ and fast together: with typ
-# loaded as well, the pin chosen on the build of d869368 read 6.1 ps from the mean at slow. The
-# typical corner is therefore left out of the choice, and the SDC view is not judged there.
-VIEWS_SDC_CORNERS := slow fast
+# One corner a session, on sign-off's own layout and extraction: level, mode, database, sign-off
+# folder, corner. The constraints ask sign-off's SDC procedures for the mean clock arrival, so those
+# are an input too. Each port delay names one register clock pin whose arrival stands for the mean.
+# The mean moves between corners by more than the registers' spread allows one pin to follow: on
+# the build of a399836 the top's clk pin nearest the mean at slow and fast together read 5.2 ps
+# from it at slow and 4.6 ps at fast, and the shift view's setup at slow then read 5.5 ps from
+# sign-off's. So each mode has one SDC view for each corner, and its pin is the one that sign-off's
+# own session of that corner takes.
 VIEWS_SDC_HELPER := /opt/signoff/sdc.tcl
 VIEWS_SDC_INPUTS := scripts/views_sdc.tcl $(VIEWS_SDC_HELPER)
 VIEWS_CELL_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C, \
@@ -43,11 +44,17 @@ VIEWS_SRAM_LIBS := $(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_$(corner).lib))
 views_sdc = mkdir -p $(VIEWS_OUT)/logs && \
   VIEWS_LEVEL=$(1) VIEWS_MODE=$(2) VIEWS_ODB=$(3) VIEWS_SDC=$(VIEWS_CONSTRAINTS_$(1))/$(2).sdc \
-  VIEWS_SPEFS="$(foreach corner,$(VIEWS_SDC_CORNERS),$(corner) $(4)/parasitics/$(VIEWS_EXTRACTION_$(corner)).spef)" \
-  VIEWS_PART_LIB=$(VIEWS_OUT)/lfsu_part/lfsu_part_CORNER.lib VIEWS_WORK=$(VIEWS_OUT)/work/$(1)_$(2)_sdc VIEWS_FILE=$@ \
+  VIEWS_SPEFS="$(5) $(4)/parasitics/$(VIEWS_EXTRACTION_$(5)).spef" \
+  VIEWS_PART_LIB=$(VIEWS_OUT)/lfsu_part/lfsu_part_CORNER.lib VIEWS_WORK=$(VIEWS_OUT)/work/$(1)_$(2)_$(5)_sdc VIEWS_FILE=$@ \
   openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/views_sdc.tcl \
-  >$(VIEWS_OUT)/logs/$(1)_$(2)_sdc.log 2>&1 \
-  || { rm -f $@; tail -5 $(VIEWS_OUT)/logs/$(1)_$(2)_sdc.log; echo "views: $(1) $(2) SDC failed"; exit 1; }
+  >$(VIEWS_OUT)/logs/$(1)_$(2)_$(5)_sdc.log 2>&1 \
+  || { rm -f $@; tail -5 $(VIEWS_OUT)/logs/$(1)_$(2)_$(5)_sdc.log; echo "views: $(1) $(2) $(5) SDC failed"; exit 1; }
+
+# the SDC views: LEVEL_MODE_CORNER.sdc
+VIEWS_MODES := func shift
+views_sdc_files = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),_$(mode)_$(corner).sdc))
+views_sdc_mode = $(word 1,$(subst _, ,$(1)))
+views_sdc_corner = $(word 2,$(subst _, ,$(1)))
 VIEWS_CONSTRAINTS_lfsu_part := flow/part/constraints
 VIEWS_CONSTRAINTS_lfsu_top := flow/top/constraints
 
@@ -57,7 +64,7 @@ VIEWS_SDC_lfsu_top := flow/top/constraints/func.sdc
 
 # partition
 VIEWS_PART := $(VIEWS_OUT)/lfsu_part
-VIEWS_PART_FILES := $(addprefix $(VIEWS_PART)/lfsu_part,.gds .lef .v _func.sdc _shift.sdc _antenna.txt \
+VIEWS_PART_FILES := $(addprefix $(VIEWS_PART)/lfsu_part,.gds .lef .v $(views_sdc_files) _antenna.txt \
   $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
 
 $(VIEWS_PART)/lfsu_part.gds: $(PART_WORK)/final.odb
@@ -90,15 +97,15 @@ $(VIEWS_PART)/lfsu_part_%.lib: $(PART_WORK)/final.odb $(call views_sources,$(VIE
 	@mkdir -p $(@D)
 	$(call views_liberty,lfsu_part,$*,$(PART_RESULTS)/6_final.odb,$(VIEWS_PART_SIGNOFF))
 
-$(VIEWS_PART)/lfsu_part_%.sdc: flow/part/constraints/%.sdc $(call views_sources,$(VIEWS_PART_SIGNOFF)) \
+$(VIEWS_PART)/lfsu_part_%.sdc: $(call views_sources,$(VIEWS_PART_SIGNOFF)) \
     $(VIEWS_CELL_LIBS) $(VIEWS_SRAM_LIBS) $(VIEWS_SDC_INPUTS) $(wildcard flow/part/constraints/*)
 	@mkdir -p $(@D)
-	$(call views_sdc,lfsu_part,$*,$(VIEWS_PART_SIGNOFF)/layout/final.odb,$(VIEWS_PART_SIGNOFF))
+	$(call views_sdc,lfsu_part,$(call views_sdc_mode,$*),$(VIEWS_PART_SIGNOFF)/layout/final.odb,$(VIEWS_PART_SIGNOFF),$(call views_sdc_corner,$*))
 	grep '^views:' $(VIEWS_OUT)/logs/lfsu_part_$*_sdc.log
 
 # top, with the partition merged into its GDS
 VIEWS_TOP := $(VIEWS_OUT)/lfsu_top
-VIEWS_TOP_FILES := $(addprefix $(VIEWS_TOP)/lfsu_top,.gds .lef .v _func.sdc _shift.sdc _antenna.txt \
+VIEWS_TOP_FILES := $(addprefix $(VIEWS_TOP)/lfsu_top,.gds .lef .v $(views_sdc_files) _antenna.txt \
   $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
 
 $(VIEWS_TOP)/lfsu_top.gds: $(TOP_RESULTS)/6_final.gds
@@ -142,18 +149,19 @@ $(VIEWS_TOP)/lfsu_top_%.lib: $(TOP_RESULTS)/6_final.gds $(call views_sources,$(V
 	@mkdir -p $(@D)
 	$(call views_liberty,lfsu_top,$*,$(TOP_RESULTS)/6_final.odb,$(VIEWS_TOP_SIGNOFF))
 
-$(VIEWS_TOP)/lfsu_top_%.sdc: flow/top/constraints/%.sdc $(call views_sources,$(VIEWS_TOP_SIGNOFF)) \
+$(VIEWS_TOP)/lfsu_top_%.sdc: $(call views_sources,$(VIEWS_TOP_SIGNOFF)) \
     $(VIEWS_CELL_LIBS) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PART)/lfsu_part_$(corner).lib) $(VIEWS_SDC_INPUTS) \
     $(wildcard flow/top/constraints/*)
 	@mkdir -p $(@D)
-	$(call views_sdc,lfsu_top,$*,$(VIEWS_TOP_SIGNOFF)/layout/final.odb,$(VIEWS_TOP_SIGNOFF))
+	$(call views_sdc,lfsu_top,$(call views_sdc_mode,$*),$(VIEWS_TOP_SIGNOFF)/layout/final.odb,$(VIEWS_TOP_SIGNOFF),$(call views_sdc_corner,$*))
 	grep '^views:' $(VIEWS_OUT)/logs/lfsu_top_$*_sdc.log
 
 views: $(VIEWS_PART_FILES) $(VIEWS_TOP_FILES)
 
-# Each mode's SDC view, with the view's netlist, extraction and Liberty, is timed in OpenSTA with
-# sign-off, the project and its build hidden, and its worst setup and hold at slow and fast must
-# be within 5 ps of sign-off's (scripts/check_views_sdc.py). The views are read as they stand.
+# Each mode's SDC view of the slow and of the fast corner, with the view's netlist, extraction and
+# Liberty, is timed in OpenSTA with sign-off, the project and its build hidden, and its worst setup
+# and hold must be within 5 ps of sign-off's (scripts/check_views_sdc.py). The typical corner's
+# views are written the same way and not judged, since sign-off reports no slack there. The views are read as they stand.
 VIEWS_CHECK_VIEWS ?= $(VIEWS_OUT)
 VIEWS_CHECK_LEVELS ?= lfsu_part lfsu_top
 VIEWS_CHECK_HIDE ?=

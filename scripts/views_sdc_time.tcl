@@ -19,7 +19,7 @@ if {$level eq "lfsu_part"} {
 
 read_verilog $level.v
 link_design $level
-read_sdc ${level}_$mode.sdc
+read_sdc ${level}_${mode}_$corner.sdc
 
 read_spef ${level}_$corner.spef
 
