@@ -654,7 +654,7 @@ The slow and typical models carry the latest clock-to-output delays and bound se
 A setup check at fast, or a hold check at slow or typical, through a model can therefore read slightly optimistic at the outputs (up to 0.016 ns at the partition's).
 The typical models are meant for power, IR and estimates at nominal conditions.
 Every constraint and delay also carries a guard band of 0.015 ns toward pessimism.
-On the build of release 1.3 no compared arc of either level is optimistic against flat timing of both levels with the derates, at any corner, and the models are 0.007 to 0.059 ns pessimistic on the arcs that they bound (run record *Hand-off Liberty views against flat timing*).
+On the build of release 1.6 no compared arc of either level is optimistic against flat timing of both levels with the derates, at any corner (``make views-compare``, run record *Release 1.6*); on the build of release 1.3 the models were 0.007 to 0.059 ns pessimistic on the arcs that they bound (run record *Hand-off Liberty views against flat timing*).
 Shift is not modelled in Liberty and must be timed flat with the ``shift`` constraints.
 
 Each mode's constraints for each corner (``lfsu_top_MODE_CORNER.sdc``) are plain SDC written from the final layout, with no ``source`` and no path of the project or a tool.
@@ -669,10 +669,10 @@ The abstract states ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on the layer of 
 Every input pin, clocks and resets included, has an ``sg13g2_antennanp`` diode beside it, joined to the pin at or below the pin's layer, and its diffusion area is the diode's.
 The gate area of an input is the sum of the gates on its net, a partition input counted with the area that the partition's abstract states.
 An output states its driver's diffusion area and the gate area of the engine's own inputs on its net, which is zero for most outputs.
-On the build of release 1.3, 120 of the 127 inputs have the diode joined at or below the pin's layer, and 4 more have it joined above but ahead of every gate, which states the diode's area too.
-The other three (``sensor_data[33]``, ``[35]`` and ``[37]``) state no diffusion and a gate area reduced by what the engine's own metal below the diode already spends of the ratio of 200, as the partition states such pins.
-Twelve outputs state no diffusion area, since their driver joins the pin only above its layer.
-The diode's diffusion area is 2.0154 um² (run record *Release 1.3*).
+On the build of release 1.6, 119 of the 127 inputs have the diode joined at or below the pin's layer, 2 more have it joined above but ahead of every gate, which states the diode's area too, and 2 have no gate behind them.
+The other six (``apb_paddr[5]`` and ``sensor_data[16]``, ``[17]``, ``[19]``, ``[20]`` and ``[21]``) state no diffusion and a gate area reduced by what the engine's own metal below the diode already spends of the ratio of 200, as the partition states such pins.
+Thirteen outputs state no diffusion area, since their driver joins the pin only above its layer.
+The diode's diffusion area is 2.0154 um² (run record *Release 1.6*).
 
 Standard-cell Liberty revision
 ==============================

@@ -35,6 +35,10 @@ run                         stage reached      WNS (ns)    TNS (ns)  hold    ove
 `void_frames`_ chain trial  routed, GDS        -0.290      n/r       +0.093  0         0      dropped
 `release_1_5`_ part         SIGNOFF PASS       +0.134      0         +0.045  0         0      cells 308,116
 `release_1_5`_ top          SIGNOFF PASS       +0.248      0         +0.068  0         0      cells 462,953
+`disabled_start`_ rounds    routed, GDS        +0.111      0         +0.078  0         0      kit -0.029
+`disabled_start`_ final     routed, GDS        +0.143      0         +0.078  0         0      die 9,243,590
+`release_1_6`_ part         SIGNOFF PASS       +0.134      0         +0.045  0         0      cells 308,116
+`release_1_6`_ top          SIGNOFF PASS       +0.143      0         +0.059  0         0      cells 460,526
 ==========================  =================  ==========  ========  ======  ========  =====  ================
 
 Slack is at the slow corner with ideal clocks, 5% derates and 0.25 ns setup
@@ -47,6 +51,8 @@ ECO rows the ECO stage's extraction, which matched sign-off's within 5 ps
 before the change; "cells" is sign-off's cell area in um2 (the top's own cells).
 The ``closure_trial`` top row passed 30 checks and failed only the pending row of the port skew, which nothing failed
 under any more; the row was removed.
+The ``disabled_start`` rounds row is the ECO's two rounds, before its final edits; "kit" is its
+setup with the kit's Liberty 0.1.4.
 The ``liberty_revision`` row is flat timing of run D's sign-off outputs with
 the kit's later standard-cell Liberty (0.1.4) in place of the platform's.
 
@@ -57,6 +63,8 @@ the kit's later standard-cell Liberty (0.1.4) in place of the platform's.
 .. _rtl_mends: rtl_mends.rst
 .. _void_frames: void_frames.rst
 .. _release_1_5: release_1_5.rst
+.. _disabled_start: disabled_start.rst
+.. _release_1_6: release_1_6.rst
 .. _part_place_trial: part_place_trial.rst
 .. _part_route_first: part_route_first.rst
 .. _part_signoff: part_signoff.rst
